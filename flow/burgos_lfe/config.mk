@@ -83,8 +83,10 @@ export POST_GLOBAL_PLACE_TCL = $(REPO_ROOT)/flow/common/scan_stitch.tcl
 # PLACEMENT
 # The placer's routing estimate counts the banks' M1 to M6 obstructions
 # against every net whose box crosses a bank, and inflates cells without end.
-# The spine is judged by a global route of the placed top instead.
-export PLACE_DENSITY = 0.40
+# The spine is judged by a global route of the placed top instead. At a
+# density of 0.40 the directory packed to that density over bank column 1
+# while the east half of the spine stood nearly empty.
+export PLACE_DENSITY = 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 
@@ -107,6 +109,17 @@ export CAP_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The floorplan keeps the platform's layer settings. The global route stage
+# sets its own in pre_grt.tcl.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+export NDR_MIN_SPAN_UM = 50
+# The tree is balanced again and timing repaired with global-route
+# parasitics in the hook, so the stage's own repair is left out.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export GRT_LAYER_ADJUST ?= M2 0.25 M3 0.25 M4 0.10 M5 0.10 M6 0.10 M7 0.10
+export GRT_TOP_LAYER = M8
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_drt.tcl
 
 # FINISH
 export ADDITIONAL_GDS = $(BANK_VIEWS)/6_final.gds

@@ -37,7 +37,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_STAGES = synth floorplan place cts route finish
 
-.PHONY: top-power-sources top-views $(addprefix top-,$(TOP_STAGES)) top-netlist top-placed top-congestion top-early top-clean
+.PHONY: top-grt-probe top-power-sources top-views $(addprefix top-,$(TOP_STAGES)) top-netlist top-placed top-congestion top-early top-clean
 
 top-views: $(TOP_BANK_VIEWS)/lfe_bank.lef
 
@@ -78,6 +78,16 @@ top-congestion: $(TOP_RESULTS)/3_place.odb
 	mkdir -p $(TOP_WORK)/congestion
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/burgos_lfe/congestion.tcl) \
 	  RUN_LOG_NAME_STEM=congestion CONGESTION_DIR=$(TOP_WORK)/congestion OR_ARGS=-gui
+
+# Global route of the clocked database with PROBE_ROUNDS rounds, written to
+# PROBE_DIR with its overflow by column, slack and picture. Layer margins are
+# set on the command line with GRT_LAYER_ADJUST.
+PROBE_ROUNDS ?= 10
+PROBE_DIR ?= $(TOP_WORK)/grt_probe
+top-grt-probe: $(TOP_RESULTS)/4_cts.odb
+	mkdir -p $(PROBE_DIR)
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/burgos_lfe/grt_probe.tcl) \
+	  RUN_LOG_NAME_STEM=grt_probe PROBE_DIR=$(PROBE_DIR) PROBE_ROUNDS=$(PROBE_ROUNDS) OR_ARGS=-gui
 
 # The bump points under the grid, for the top's sign-off configuration
 top-power-sources: top-floorplan

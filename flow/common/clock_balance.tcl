@@ -6,6 +6,16 @@
 # buffer at its roots, one buffer a round, until all come within 10 ps of
 # the target.
 
+# EDITS
+# Delay buffers go in between these two calls. After the tree step the
+# parasitics are placement estimates; a caller at global route replaces both
+# to route the edited nets again.
+proc clock_edit_begin {} {}
+
+proc clock_edit_end {} {
+  estimate_parasitics -placement
+}
+
 proc clock_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
@@ -172,7 +182,7 @@ proc branch_means {block port} {
 # registers' branches reach. A buffer adds about 20 ps, so a branch less
 # than 10 ps early is left alone, because chasing a moving target only
 # raises the insertion delay.
-proc balance_clock_branches {port rounds quantile} {
+proc balance_clock_branches {port rounds quantile {prefix clock_delay}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm $port] getNet]
@@ -203,6 +213,7 @@ proc balance_clock_branches {port rounds quantile} {
     set means [branch_means $block $port]
     set inserted 0
     set late 0
+    clock_edit_begin
     dict for {branch entry} $means {
       set early [expr {$target - [lindex $entry 0]}]
       if {$early < -10} {
@@ -217,15 +228,15 @@ proc balance_clock_branches {port rounds quantile} {
       lassign [$first getAvgXY] - x y
       insert_buffer -buffer_cell $cell -load_pins $pins \
         -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-        -buffer_name clock_delay_$delay_count -net_name clock_delay_net_$delay_count
+        -buffer_name ${prefix}_$delay_count -net_name ${prefix}_net_$delay_count
       incr delay_count
       incr inserted
     }
+    clock_edit_end
     puts [format "clock_balance: round %d, %d branches delayed, %d more than 10 ps late" $round $inserted $late]
     if {!$inserted} {
       break
     }
-    estimate_parasitics -placement
   }
   puts "clock_balance: $delay_count delay buffers at branch roots"
   return $delay_count
