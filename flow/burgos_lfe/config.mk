@@ -109,14 +109,11 @@ export CAP_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The floorplan keeps the platform's layer settings. The global route stage
-# sets its own in pre_grt.tcl.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
+# The floorplan keeps the platform's layer settings. The top's own global
+# route stage (global_route.tcl, run by top.mk) sets its own, balances the
+# tree again and repairs timing with global-route parasitics.
+export GRT_ROUNDS = 15
 export NDR_MIN_SPAN_UM = 50
-# The tree is balanced again and timing repaired with global-route
-# parasitics in the hook, so the stage's own repair is left out.
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
 export GRT_LAYER_ADJUST ?= M2 0.25 M3 0.25 M4 0.10 M5 0.10 M6 0.10 M7 0.10
 export GRT_TOP_LAYER = M8
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_drt.tcl

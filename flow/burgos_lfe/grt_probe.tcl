@@ -31,7 +31,7 @@ foreach pin $clock_pins {
   dict set placed_arrival [get_full_name $pin] [get_property $pin arrival_max_rise]
 }
 
-source_step_tcl PRE GLOBAL_ROUTE
+source [file join [file dirname [info script]] pre_grt.tcl]
 set start [clock seconds]
 global_route -allow_congestion -congestion_iterations $::env(PROBE_ROUNDS) \
   -congestion_report_file [file join $out overflow.rpt] -verbose

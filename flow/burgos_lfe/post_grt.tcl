@@ -5,17 +5,37 @@ source [file join [file dirname [info script]] clock_level.tcl]
 # GLOBAL-ROUTE PARASITICS
 # The tree was balanced on placement estimates. Routed, the register clock
 # pins arrive 5 to 235 ps later (top_cts_2), so branches and levels are
-# balanced again here, and every edit is routed before it is timed.
+# balanced again here, and every edit is routed before it is timed. The
+# few gcells over their capacity after the stage's rounds are left to the
+# detailed router, so the incremental routes allow them too.
+# Buffers go in on placement estimates: with global-route parasitics each
+# insert_buffer routes its nets on its own, which took over 15 minutes for
+# one round of 200 buffers. The edits of a round are routed together at
+# its end.
 proc clock_edit_begin {} {
   global_route -start_incremental
+  estimate_parasitics -placement
 }
 
 proc clock_edit_end {} {
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
 
+# Incremental routes of nets that keep the double-spacing rule stopped in
+# the maze router (GRT-0183, heap underflow on a clock delay net), so the
+# rule is taken off the few long clock nets that kept it.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# The detailed placer is set up before the first buffer goes in, since
+# insert_buffer legalises through it (an unset placer stops it with SIGFPE).
+clock_edit_begin
+clock_edit_end
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -24,27 +44,3 @@ set ::clock_leaf_pattern clk_*_leaf
 balance_clock_branches clk 20 0.95 route_delay
 level_to_banks post_grt route_level
 global_connect
-
-# PORT BUDGETS
-set ::clock_tree_built 1
-source $::env(TOP_SDC)
-estimate_parasitics -global_routing
-
-# TIMING REPAIR
-global_route -start_incremental
-repair_design_helper
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
-global_route -start_incremental
-repair_timing_helper
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-global_connect
-check_placement -verbose
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns

@@ -37,7 +37,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_STAGES = synth floorplan place cts route finish
 
-.PHONY: top-grt-probe top-power-sources top-views $(addprefix top-,$(TOP_STAGES)) top-netlist top-placed top-congestion top-early top-clean
+.PHONY: top-grt top-grt-probe top-power-sources top-views $(addprefix top-,$(TOP_STAGES)) top-netlist top-placed top-congestion top-early top-clean
 
 top-views: $(TOP_BANK_VIEWS)/lfe_bank.lef
 
@@ -48,8 +48,28 @@ $(BANK_STUB)/lfe_bank.lef: rtl/lfe_bank.sv flow/burgos_lfe/bank_stub.tcl flow/lf
 	  tee -q -o $(BANK_STUB)/ports.txt portlist lfe_bank"
 	tclsh flow/burgos_lfe/bank_stub.tcl $(BANK_STUB)/ports.txt $(BANK_STUB) $(BANK_DIE_SIZE)
 
-$(addprefix top-,$(TOP_STAGES)): top-%: top-views
+$(addprefix top-,$(filter-out route,$(TOP_STAGES))): top-%: top-views
 	$(TOP_ORFS) $*
+
+# The global route stage is the project's own (global_route.tcl); the
+# flow's detailed route and fill follow from its database.
+GRT_SCRIPTS = $(addprefix flow/burgos_lfe/,global_route.tcl pre_grt.tcl grt_layers.tcl post_grt.tcl \
+  grt_repair.tcl clock_level.tcl geometry.tcl) flow/common/clock_balance.tcl flow/burgos_lfe/config.mk
+GRT_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/burgos_lfe/global_route.tcl)
+top-grt: top-cts
+	if [ ! -f $(TOP_RESULTS)/5_1_grt.odb ] || \
+	   [ -n "$$(find $(TOP_RESULTS)/4_cts.odb $(GRT_SCRIPTS) -newer $(TOP_RESULTS)/5_1_grt.odb)" ]; then \
+	  $(GRT_RUN) GRT_STEP="rounds balance" RUN_LOG_NAME_STEM=5_1_grt_rounds && \
+	  $(GRT_RUN) GRT_STEP=repair RUN_LOG_NAME_STEM=5_1_grt; \
+	fi
+
+# Steps of the stage on their own, for example
+# make top-grt-steps GRT_STEP="rounds balance"
+top-grt-steps:
+	$(GRT_RUN) GRT_STEP="$(GRT_STEP)" RUN_LOG_NAME_STEM=5_1_grt_$(word 1,$(GRT_STEP))
+
+top-route: top-grt
+	$(TOP_ORFS) route
 
 # RTL_DIR=DIR builds from a copy of the RTL in DIR.
 # Rerun one step from the saved database of the step before it, for example
