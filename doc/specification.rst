@@ -546,12 +546,18 @@ that tap, with the gated branches below it. After the tree is built, every
 branch is delayed at its root to the arrival of the latest branches, and
 then either the leaf trees or the banks' clock pins are delayed until the
 top's registers and the banks' flops (clock pin plus the bank's insertion
-delay) are clocked within 10 ps of each other. ``pclk`` and ``tck`` have
-small trees of their own in the middle of the spine.
+delay) are clocked within 10 ps of each other. Routed, the clock pins arrive
+later and less evenly than the tree step estimates (5 to 235 ps later in
+top_grt_1), so both balance steps run again on global-route parasitics
+before timing is repaired. ``pclk`` and ``tck`` have small trees of their
+own in the middle of the spine.
 
 The bank routes on M1 to M6 with its supply pins on M6. The top routes on M2
 to M7, adds M7 straps over everything and an M8 and M9 mesh, and is fed by
-bumps on a 50 um grid, VDD and VSS alternating.
+bumps on a 50 um grid, VDD and VSS alternating. Nets from the north pins
+cross the north banks on M7. The global router takes the top routing layer
+over a block as blocked, so the top's route stage gives it M8 with no
+capacity, and the detailed router keeps M7 as its top layer.
 
 The IR limit is 3% of the supply at 1.25 times full-load power. Static drop
 scales with current, so at the workload's own power the limit is 2.4%. The

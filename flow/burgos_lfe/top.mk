@@ -37,7 +37,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_STAGES = synth floorplan place cts route finish
 
-.PHONY: top-grt top-grt-probe top-power-sources top-views $(addprefix top-,$(TOP_STAGES)) top-netlist top-placed top-congestion top-early top-clean
+.PHONY: top-grt top-grt-steps top-grt-probe top-picture top-power-sources top-views $(addprefix top-,$(TOP_STAGES)) top-netlist top-placed top-congestion top-early top-clean
 
 top-views: $(TOP_BANK_VIEWS)/lfe_bank.lef
 
@@ -108,6 +108,11 @@ top-grt-probe: $(TOP_RESULTS)/4_cts.odb
 	mkdir -p $(PROBE_DIR)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/burgos_lfe/grt_probe.tcl) \
 	  RUN_LOG_NAME_STEM=grt_probe PROBE_DIR=$(PROBE_DIR) PROBE_ROUNDS=$(PROBE_ROUNDS) OR_ARGS=-gui
+
+# Picture of the routed top for the run records
+top-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_WORK)/layout.png PICTURE_RESOLUTION=0.6 \
+	  openroad -gui -no_splash -exit flow/common/layout_picture.tcl
 
 # The bump points under the grid, for the top's sign-off configuration
 top-power-sources: top-floorplan

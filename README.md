@@ -14,10 +14,10 @@ IEEE 1149.1 TAP and full scan.
 ![The routed bank lfe_bank, run bank_route_3](runs/lfe_bank_route_3.png)
 
 The design is **not signed off**. The bank is routed and signed off
-(SIGNOFF PASS on bank_route_3, run bank_signoff_4). The top is placed and
-clocked: its spine takes about half of its tracks at global routing, and
-its clock tree meets setup and hold before routing (top_cts_2), but it has
-not been routed, so it has had no whole sign-off run.
+(SIGNOFF PASS on bank_route_3, run bank_signoff_4). The top is placed,
+clocked and globally routed (top_route_1, 72 overflow left in 46 gcells),
+and its first detailed route was still running at the end of this pass, so
+the top has no GDS and no whole sign-off run yet.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ run of the frozen RTL (e78f669) with the bench of b3b6e37.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +5.8 ps (SS), hold +9.8 ps (FF), extracted | bank_route_3 |
-| clock, top | 1.0 GHz | setup +10.0 ps, hold +5.0 ps in the flow's mode with placement parasitics; not routed | top_cts_2 |
+| clock, top | 1.0 GHz | setup +2.6 ps, hold +5.0 ps in the flow's mode with placement parasitics; with global-route parasitics before the tree is balanced again, setup -283.5 ps and hold -112.0 ps; not detail-routed | top_cts_3, top_route_1 |
 | throughput | 2 lookups a cycle | 2.000 | bench `workload` |
 | latency | at most 14, equal from every bank | 12 from every bank | bench `workload` |
 | cells | about 177,000 | 191,868 placed with the tree (top 63,884 and 8 banks of 15,998); synthesis 44,408 top, 11,147 bank | top_cts_1, bank_route_3 |
@@ -41,7 +41,7 @@ run of the frozen RTL (e78f669) with the bench of b3b6e37.
 | SLVT | at most 25% of cells | 2.2% of all cells (bank 0%) | top_cts_1 |
 | static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top not measured | bank_route_3 |
 | memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles on the netlists, stuck SRAM found | top_cts_1 netlists |
-| scan shift | every chain | 106 chains shift through on the netlists | top_cts_1 netlists |
+| scan shift | every chain | 106 chains shift through on the netlists | top_cts_3 netlist (routed in top_route_1) |
 | mutants | 85% and 70% | top 29 of 30, 17 of 20; bank 30 of 30, 20 of 20 | freeze_top, bank_route_3 |
 | coverage | 90% lines and branches | top 96.8% and 93.2%; bank 100% and 100% | freeze_top, bank_route_3 |
 
@@ -60,10 +60,16 @@ Closed:
   DRC-clean GDS, a routed ECO stage, timing views at SS, FF and TT, and
   SIGNOFF PASS (bank_signoff_4 on bank_route_3). Its own scan-wiring figure
   is open (below).
-- Top: floorplan with a 64 um spine (global-route overflow 4,800 after ten
-  rounds, from 243,103 at 48 um), 34 stitched chains with lockup latches,
-  the hand-placed clock trunk, bump sources for IR, and the scan shift and
-  memory BIST simulations on its clock-tree netlist.
+- Top: floorplan with a 64 um spine, placed at a density of 0.30, 34
+  stitched chains with lockup latches, the hand-placed clock trunk, bump
+  sources for IR, and the scan shift and memory BIST simulations on its
+  clock-tree netlist.
+- Top global route: the project's own stage (`make top-grt`), which fixed
+  the three faults that kept the route from converging (runs/top_grt_1.rst):
+  clock rules that restarted the router's rounds, M7 closed over the banks
+  by the router (north-pin nets forced through them), and a routed clock
+  5 to 235 ps later than the tree step's estimate. Fifteen rounds leave 72
+  overflow in 46 gcells over the directory (top_route_1).
 - Project checks: flat timing (`make check-flat`), scan shift, BIST,
   four-state and targets scripts. The scan shift and flat timing scripts
   were seen to fail on a bad input, and the targets script fails on the
@@ -72,13 +78,14 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- The top's route. Its first tree (top_cts_1) left the gated branches
-  unbalanced (453 to 831 ps) through a pin lookup fault, and the global
-  route of that database had not converged at the stop (overflow 20,971
-  after 5 rounds, 1,125 after 25, then a second pass). The tree built again
-  with the fault fixed (top_cts_2) balances the top's registers at 722.8 ps
-  and the banks' flops at 726.8 ps, with setup +10.0 ps and hold +5.0 ps in
-  the flow's mode after 9,650 hold buffers; it has not been routed.
+- The top's route stage end to end. The balance on global-route parasitics
+  runs (284 branch and 44 level buffers, target 820.8 ps), but the timing
+  repair after it has not completed: in the balance's session it stopped on
+  EST-0104, and a balance from the saved database stopped in the maze
+  router (GRT-0183). The stage now repairs in a session of its own; that
+  chain has not run through. The detailed route running at the end of this
+  pass started from the database of the rounds alone, without the second
+  balance or any repair, so its timing is not the design's.
 - The top's GDS and whole sign-off run; its IR, skew and insertion delay
   after routing; flat timing across the hierarchy; the BIST and scan runs on
   the top's final netlist.
@@ -106,6 +113,6 @@ through its routed ECO and timing views, then the top), runs
 `signoff run` at each level and then the project's own checks
 (`make checks`: four-state, final-netlist BIST, scan shift, targets and flat
 timing). Other targets: `make model`, `make bank-eco`, `make bank-views`,
-`make top-place`, `make top-congestion`, `make check-flat`. `build/` may be
+`make top-place`, `make top-congestion`, `make top-grt`, `make top-grt-probe`, `make top-picture`, `make check-flat`. `build/` may be
 a link to a cache folder; everything in it is rebuilt from the committed
 files.
