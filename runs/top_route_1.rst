@@ -60,9 +60,20 @@ route::
   [ERROR GRT-0183] Net clock_delay_net_126933101: heap underflow during 3D maze routing.
 
 and it did so again with every clock rule taken off. The stage now runs the
-rounds and the balance in one session and the repair in a second one, which
-read the saved database with its routes (``grt::have_routes`` 1) and ran
-``repair_design`` there without error; the full chain has not run yet.
+rounds and the balance in one session and the repair in a second one
+(``make top-grt``). Run that way on a copy of the same database, the
+balance gave the figures above again, and the repair session read the saved
+balance with its routes and got past the point where the first attempt
+stopped::
+
+  [INFO RSZ-0034] Found 189 slew violations.
+  [INFO RSZ-0038] Inserted 286 buffers in 190 nets.
+  [INFO RSZ-0094] Found 1219 endpoints with setup violations.
+
+Setup stood at -140 ps on the balanced tree (from -283.5 ps before it), and
+``repair_timing`` had brought it to -108.3 ps after 130 of its iterations
+when this pass ended, with hold repair still to come. Its database was
+not finished, so it was not routed.
 
 Detailed route
 --------------
@@ -81,3 +92,12 @@ before the detailed router). On it, with the bank's final netlist:
 
 - ``make check-scan``: SCAN PASS, 106 chains of 278 to 291 flops, 30,380
   flops.
+- ``make check-bist``: BIST PASS. From the TAP the march ends in 9,500 clk
+  cycles (475 TCK cycles) with every pass bit set, and from APB after
+  2,660 clk cycles. With the stuck SRAM of bank 5 way 2 the pass bits read
+  ``ffbfffff``.
+
+Not run on this database: a detailed route to the end, the GDS, the
+sign-off command, flat timing and the targets script. The detailed route
+of the unbalanced database was in its first iteration when this pass
+ended (70% of it done, 29,704 violations so far).

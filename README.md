@@ -40,7 +40,7 @@ run of the frozen RTL (e78f669) with the bench of b3b6e37.
 | scan wiring | at most 3% of wire | bank 3.05% routed (fails); top with banks 3.38%, estimate (fails) | bank_route_3, top_cts_1 |
 | SLVT | at most 25% of cells | 2.2% of all cells (bank 0%) | top_cts_1 |
 | static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top not measured | bank_route_3 |
-| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles on the netlists, stuck SRAM found | top_cts_1 netlists |
+| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles on the netlists, stuck SRAM found | top_cts_3 netlist (routed in top_route_1) |
 | scan shift | every chain | 106 chains shift through on the netlists | top_cts_3 netlist (routed in top_route_1) |
 | mutants | 85% and 70% | top 29 of 30, 17 of 20; bank 30 of 30, 20 of 20 | freeze_top, bank_route_3 |
 | coverage | 90% lines and branches | top 96.8% and 93.2%; bank 100% and 100% | freeze_top, bank_route_3 |
