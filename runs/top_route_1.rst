@@ -99,5 +99,5 @@ before the detailed router). On it, with the bank's final netlist:
 
 Not run on this database: a detailed route to the end, the GDS, the
 sign-off command, flat timing and the targets script. The detailed route
-of the unbalanced database was in its first iteration when this pass
-ended (70% of it done, 29,704 violations so far).
+of the unbalanced database was stopped at 70% of its first iteration
+(29,704 violations so far), to leave the cores to the repair session.

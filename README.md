@@ -16,8 +16,9 @@ IEEE 1149.1 TAP and full scan.
 The design is **not signed off**. The bank is routed and signed off
 (SIGNOFF PASS on bank_route_3, run bank_signoff_4). The top is placed,
 clocked and globally routed (top_route_1, 72 overflow left in 46 gcells),
-and its first detailed route was still running at the end of this pass, so
-the top has no GDS and no whole sign-off run yet.
+and its first detailed route, tried on the database before the tree was
+balanced again, was stopped in its first iteration, so the top has no GDS
+and no whole sign-off run yet.
 
 ## Targets and results
 
@@ -82,10 +83,12 @@ Open (each in `signoff/pending` with its figure):
   runs (284 branch and 44 level buffers, target 820.8 ps), but the timing
   repair after it has not completed: in the balance's session it stopped on
   EST-0104, and a balance from the saved database stopped in the maze
-  router (GRT-0183). The stage now repairs in a session of its own; that
-  chain has not run through. The detailed route running at the end of this
-  pass started from the database of the rounds alone, without the second
-  balance or any repair, so its timing is not the design's.
+  router (GRT-0183). The stage now repairs in a session of its own, which
+  got through repair_design and its incremental route and had taken setup
+  from -140 ps to -108.3 ps in repair_timing when this pass ended; hold
+  repair and the detailed route of that database have not run. The
+  detailed route tried on the database of the rounds alone was stopped at
+  70% of its first iteration (29,704 violations so far).
 - The top's GDS and whole sign-off run; its IR, skew and insertion delay
   after routing; flat timing across the hierarchy; the BIST and scan runs on
   the top's final netlist.
