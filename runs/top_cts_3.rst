@@ -55,3 +55,8 @@ over the directory at x = 250 to 275 um. The slack figures differ from run
 to run by as much as the clock moves, which is why the route stage now
 balances the tree again before it repairs timing. The route stage runs on
 this database.
+
+``runs/top_cts_3_congestion.png`` is the congestion map of the probe with
+M7 open, after ten rounds. The banks read full because the map sums M2 to
+M7 and only M7 is free over them. The dark column at the middle of bank
+column 1 is the directory.
