@@ -32,4 +32,4 @@ lfe_bank,bank_signoff_4,1357fb2,signoff,5.8,0,9.8,0,0,2300,15998,SIGNOFF PASS on
 burgos_lfe,top_cts_2,d774969,cts,10.0,,5.0,,,,,fixed branch balance: 1533 delay buffers; top 722.8 ps and banks 726.8 ps; 9650 hold buffers
 burgos_lfe,top_grt_1,bbfd8a8,grt,-433.8,,-211.6,3179,,,,global-route probes of top_cts_2: NDR drops restart rounds; M7 closed over the banks (3150 overflow on 19 north scan nets); clock arrivals move 5 to 235 ps
 burgos_lfe,top_cts_3,bbfd8a8,cts,2.6,,5.0,74,,,,placement density 0.30; 1456+80 balance buffers; 10429 hold buffers; probe with M7 open: overflow 74 after ten rounds
-burgos_lfe,top_route_1,2bbef43,grt,-283.5,,-112.0,72,,,,own global route stage on top_cts_3: 15 rounds leave 72 overflow in 46 gcells; balance on global-route parasitics 284+44 buffers; repair session reached repair_timing (setup -140 to -108.3 ps); detailed route of the unbalanced database not finished
+burgos_lfe,top_route_1,2bbef43,grt,-283.5,,-112.0,72,,,,own global route stage on top_cts_3: 15 rounds leave 72 overflow in 46 gcells; balance on global-route parasitics 284+44 buffers; repair session reached repair_timing (setup -140 to -51.2 ps); detailed route of the unbalanced database not finished

@@ -71,7 +71,7 @@ stopped::
   [INFO RSZ-0094] Found 1219 endpoints with setup violations.
 
 Setup stood at -140 ps on the balanced tree (from -283.5 ps before it), and
-``repair_timing`` had brought it to -108.3 ps after 130 of its iterations
+``repair_timing`` had brought it to -51.2 ps after 1,090 of its iterations
 when this pass ended, with hold repair still to come. Its database was
 not finished, so it was not routed.
 

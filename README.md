@@ -85,7 +85,8 @@ Open (each in `signoff/pending` with its figure):
   EST-0104, and a balance from the saved database stopped in the maze
   router (GRT-0183). The stage now repairs in a session of its own, which
   got through repair_design and its incremental route and had taken setup
-  from -140 ps to -108.3 ps in repair_timing when this pass ended; hold
+  from -140 ps to -51.2 ps in repair_timing (1,090 iterations, 1,219
+  endpoints at the start) when this pass ended; hold
   repair and the detailed route of that database have not run. The
   detailed route tried on the database of the rounds alone was stopped at
   70% of its first iteration (29,704 violations so far).
