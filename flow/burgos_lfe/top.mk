@@ -73,12 +73,21 @@ top-grt-steps:
 	$(GRT_RUN) GRT_STEP="$(GRT_STEP)" RUN_LOG_NAME_STEM=5_1_grt_$(word 1,$(GRT_STEP))
 
 # Detailed routing of the top runs on 12 threads. The thread count is fixed,
-# since the router's result changes with it.
+# since the router's result changes with it. The router is bounded
+# (config.mk), and up to TOP_ROUTE_CLEAN_ROUNDS clean-up rounds route the
+# nets left in violation again before the flow's fill step.
 TOP_ROUTE_CORES = 12
+TOP_ROUTE_CLEAN_ROUNDS = 4
 top-route: top-grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_2_route.odb
+	flow/common/route_clean.sh $(TOP_RESULTS) $(TOP_WORK)/reports $(TOP_ROUTE_CLEAN_ROUNDS) \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES)
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
-# RTL_DIR=DIR builds from a copy of the RTL in DIR.
+# RTL_DIR=DIR builds from a copy of the RTL in DIR. TOP_BANK_VIEWS=DIR
+# builds from the bank views in DIR, for example a copy of the views that
+# make bank-views-cts writes, so that the top is built while the bank is
+# routed; the sign-off run reads the bank's final views.
 # Rerun one step from the saved database of the step before it, for example
 # make top-redo-2_1_floorplan or top-redo-3_3_place_gp.
 top-redo-%: top-views
