@@ -24,6 +24,12 @@ if {$above} {
 # bank's pins lie on its south edge, outside the band.
 set tech [ord::get_db_tech]
 set bank_layers [lmap name {M1 M2 M3 M4 M5 M6} {$tech findLayer $name}]
+# A database that has the bands already (the ECO stage's) keeps them.
+set kept {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  dict set kept "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]" 1
+}
 set bands 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -52,6 +58,7 @@ foreach inst [$block getInsts] {
     }
   }
   foreach layer $bank_layers {
+    if {[dict exists $kept "[$layer getName] [$outline xMin] $y0 [$outline xMax] $y1"]} continue
     odb::dbObstruction_create $block $layer [$outline xMin] $y0 [$outline xMax] $y1
   }
   incr bands

@@ -37,7 +37,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_STAGES = synth floorplan place cts route finish
 
-.PHONY: top-eco top-grt top-grt-steps top-grt-probe top-picture top-power-sources top-views $(addprefix top-,$(TOP_STAGES)) top-netlist top-placed top-congestion top-early top-clean
+.PHONY: top-eco top-redo-eco top-grt top-grt-steps top-grt-probe top-picture top-power-sources top-views $(addprefix top-,$(TOP_STAGES)) top-netlist top-placed top-congestion top-early top-clean
 
 top-views: $(TOP_BANK_VIEWS)/lfe_bank.lef
 
@@ -97,7 +97,13 @@ top-redo-%: top-views
 # Slew, capacitance, setup and hold are repaired on the extracted routed top,
 # whose database then replaces the filled one ahead of the final report and
 # the GDS.
+# top-redo-eco runs the same steps on the finished top as it stands, without
+# the flow's stages before it, for example with TOP_BANK_VIEWS set to the
+# bank's final views where the top was built from its tree-stage ones.
 top-eco: top-finish
+	$(MAKE) top-redo-eco
+
+top-redo-eco:
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco \
 	  ECO_SDC=$(abspath constraints/burgos_lfe.sdc) ECO_HOLD=1 ECO_SETUP_ARGS="-skip_buffer_removal -skip_last_gasp"
 	$(TOP_ORFS) do-6_report

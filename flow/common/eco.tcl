@@ -69,11 +69,19 @@ if {$changed == 0} {
 }
 global_route -end_incremental
 
+# The router is bounded as in the level's route stage, where it is, and
+# routes on the level's layers with the blockages of its route stage.
+set eco_route_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  lappend eco_route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+source_step_tcl PRE DETAIL_ROUTE
+
 # The router can stop on a pin without an access point (DRT-1231), on a net
 # that the repair did not touch, because the new wires around it block the
 # pin. Every signal net then loses its wires and is routed again from the
 # kept guides.
-set routed [expr {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1}]}]
+set routed [expr {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$eco_route_args -verbose 1}]}]
 if {!$routed} {
   set cleared 0
   foreach net [$block getNets] {
@@ -82,7 +90,7 @@ if {!$routed} {
     incr cleared
   }
   puts "eco: incremental route stopped, $cleared nets routed again from their guides"
-  set routed [expr {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1}]}]
+  set routed [expr {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt {*}$eco_route_args -verbose 1}]}]
 }
 if {!$routed || ![design_is_routed]} {
   error "eco: unrouted nets are left"
