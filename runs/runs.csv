@@ -35,3 +35,5 @@ burgos_lfe,top_cts_3,bbfd8a8,cts,2.6,,5.0,74,,,,placement density 0.30; 1456+80 
 burgos_lfe,top_route_1,2bbef43,grt,-283.5,,-112.0,72,,,,own global route stage on top_cts_3: 15 rounds leave 72 overflow in 46 gcells; balance on global-route parasitics 284+44 buffers; repair session reached repair_timing (setup -140 to -51.2 ps); detailed route of the unbalanced database not finished
 burgos_lfe,checks_bad_inputs,35dace4,rtl,,,,,,,,check-bad-inputs: BIST fails on read-0 and read-1 compare faults, a late fail address (78 for 77) and a kept last address (50 for 77) with faults in two SRAMs of bank 5; four-state fails on pslverr without reset; clean RTL passes both
 burgos_lfe,top_route_2,60b6c9b,drt,-24.1,-522.0,-35.8,72,119,,67977,route stage repair on the balanced database of top_route_1 with buffer removal and last gasp skipped (setup -159.4 to -24.1 ps); about 2820 hold buffers; 150 ps of OCV derate on paths that part near the trunk root; detailed route on 12 threads: 49616 violations after iteration 0, 119 after iteration 13, 121 after iteration 14, stalled
+lfe_bank,bank_route_4,601caab,finish,5.8,0,9.8,0,0,2300,15998,rebuilt from an empty build folder; same figures as bank_route_3; ECO found nothing to repair
+lfe_bank,bank_signoff_5,601caab,signoff,5.8,0,9.8,0,0,2300,15998,SIGNOFF PASS on bank_route_4 with the figures of bank_signoff_4
