@@ -103,7 +103,7 @@
       "+test=bist +ram_fault=0 +ram_fault_addr=165",
       "+test=tck_stopped",
       "+test=registers",
-      "+test=write_race +seed=2"
+      "+test=write_race,free_race +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

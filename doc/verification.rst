@@ -72,6 +72,8 @@ Runs
 Each run starts with all three resets asserted for 100 ns, except
 ``resets``, which starts from whatever state the design is in. Keys of a run
 share their upper 80 bits, so that a table write stages one key word.
+Sign-off takes twelve runs at most, so ``+test`` may name several runs
+separated by commas, which then follow each other in one simulation.
 
 .. list-table::
    :header-rows: 1
@@ -128,6 +130,18 @@ share their upper 80 bits, so that a table write stages one key word.
        rebalancer is stopped, and every entry and a missing key of every
        bucket are looked up in every copy.
      - R3, S2, M1, M2
+   * - ``free_race``
+     - Groups 0 and 8 (both in bank 0) are copied once each and then get no
+       lookups, so group 0 is the cold group of every epoch and group 8 the
+       next (EPOCH 128, COLD_THRESHOLD 0, HOT_THRESHOLD 0xFFFF). A flow of
+       group 5 on lane 0 keeps bank 5 busy in every cycle, and a TABLE_WRITE
+       to group 5 holds the free of group 0 back until the wait limit blocks
+       the bank. WAIT_LIMIT rises by one a trial from 98, which takes the
+       free one cycle later. The first trial in which group 8 keeps its copy
+       through the next decision must have met the epoch end exactly, which
+       two keys of group 0 show by conflicting 25 cycles after it. Every
+       trial must leave both home copies in DIR and live in SLOTS.
+     -
    * - ``double_error``
      - DIAG_WRITE of an entry with two flipped action bits and of one with
        one flipped bit anywhere. TABLE_READ status and fields, and its own
@@ -195,8 +209,8 @@ share their upper 80 bits, so that a table write stages one key word.
        BYPASS, an unlisted instruction, SCAN_CONFIG, lookups with the SRAM
        bypass set outside test mode.
      -
-   * - ``write_race +seed=2``
-     - The race run again with other groups and timings.
+   * - ``write_race,free_race +seed=2``
+     - The race run again with other groups and timings, then ``free_race``.
      - R3, S2, M1
 
 Rebalancer sweep
@@ -311,7 +325,8 @@ run              result seconds notes
 ``bist``         pass   0.7     TAP sequence 9,504 ``clk`` cycles
 ``tck_stopped``  pass   0.3
 ``registers``    pass   0.5
-``write_race``   pass   0.5     ``+seed=2``
+``write_race``   pass   0.5     ``+seed=2``, then ``free_race``, which met
+                                the epoch end at WAIT_LIMIT 102
 ================ ====== ======= ================================================
 
 Mutants, with the draw of sign-off:
@@ -319,16 +334,18 @@ Mutants, with the draw of sign-off:
 ================ ========== ========== =====================================
 level            all        control    survivors
 ================ ========== ========== =====================================
-``burgos_lfe``   29 of 30   17 of 20   see below
+``burgos_lfe``   29 of 30   18 of 20   see below
 ``lfe_bank``     30 of 30   20 of 20   none
 ================ ========== ========== =====================================
 
 These figures are from sign-off's mutant runs on the bench with the 16-flip
-ECC sweep and the faulty SRAM in ``bist``, on the frozen RTL (runs
-freeze_top and bank_route_3). Coverage in the same runs is 96.8% of lines
+ECC sweep and the faulty SRAM in ``bist``, on the frozen RTL (run
+free_race_mutants at the top, with ``free_race`` in the bench, and
+bank_route_3). Coverage in the same runs is 96.8% of lines
 and 93.2% of branches at the top, and 100% of both in the bank. The bank's two
 earlier survivors, the parity select of way 2 and the BIST fail flag, are
-caught by ``double_error`` and ``bist``. The survivors at the top are these:
+caught by ``double_error`` and ``bist``. The three survivors at the top are
+equivalent:
 
 - ``&bank_bist_done`` stuck at 1 (equivalent). A bank raises ``bist_ready``
   and ``bist_done`` at the same edge through the same registers, and done
@@ -343,12 +360,15 @@ caught by ``double_error`` and ``bist``. The survivors at the top are these:
   cancel, and the engine reaches the command's read only from idle, after
   the abort window, a finished copy, an earlier read or a reset, so no bank
   has a copy read pending then.
-- ``free_exists`` stuck at 1 (not equivalent, a known miss). The mutant
-  differs only when the cold group is group 0 and its own free is taken in
-  the cycle of the epoch end. After an aborted copy the free is taken 62
-  cycles after the epoch end, which would need EPOCH 62, under the minimum
-  of 64, and a table command cannot hold the free back by the right amount
-  over APB.
+
+``free_exists`` of the rebalancer stuck at 1, which survived freeze_top, is
+now caught. The mutant differs only when the cold group is group 0 and its
+own free is taken in the cycle of an epoch end. The scan then still counts
+two copies, the decision finds only the home copy, and the mutant frees
+that. ``free_race`` holds the free to that cycle with a TABLE_WRITE under a
+lane-0 flow, whose length the wait limit sets to the cycle. A build of the
+bench with the mutant written into a copy of the RTL fails that run
+(SLOTS[0] reads 0x00000AA8, so slot 0 of bank 0 is no longer live).
 
 Known misses
 ------------
@@ -367,8 +387,9 @@ Known misses
 - The bench's BIST runs use one faulty SRAM (bank 0, way 0) with one stuck
   bit at one address. Other banks, ways and addresses are checked by the
   final-netlist BIST simulation on the stuck-bit model.
-- ``free_exists`` of the rebalancer for group 0 at the epoch end (see the
-  mutants above) is not reached.
+- ``free_race`` finds the epoch end from the ``pready`` of the EPOCH write
+  that ends it, 48 cycles later at the bench's clock phases. Its conflict
+  probe has about 25 cycles of margin either way around that figure.
 - ``test_mode`` and ``scan_en`` stay low. Scan shift and capture are checked
   by the project's scan simulation.
 - The saturation of the ECC and hit counters is not reached, and EPOCH

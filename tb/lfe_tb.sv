@@ -284,7 +284,7 @@ module lfe_tb;
   int probe_hit [int];
 
   bit traffic_on = 0;
-  int traffic_kind = 0;                  // 0 random, 1 one group on both lanes, 2 one group on lane 0, 3 sweep
+  int traffic_kind = 0;                  // 0 random, 1 one group on both lanes, 2 one group on lane 0, 3 sweep, 4 one bank on lane 0
   int traffic_percent = 100;             // chance of a beat in a cycle
   int traffic_group = 0;
   int traffic_group_percent = 50;
@@ -607,6 +607,10 @@ module lfe_tb;
   logic [31:0] bist_ctrl_done = 32'h6;
 
   localparam int WORKLOAD_BEATS = 4000;
+  localparam int FREE_BANK = 5;          // bank of the lane-0 flow, and its group
+  localparam int FREE_EPOCH = 128;
+  localparam int FREE_FIRST_LIMIT = 98;
+  localparam int FREE_EPOCH_SEEN = 48;   // epoch end to the pready of the EPOCH write that ends it
 
   logic [11:0] unlisted [] = '{12'h008, 12'h00C, 12'h02C, 12'h038, 12'h03C, 12'h054, 12'h05C, 12'h07C,
                                12'h098, 12'h09C, 12'h0C0, 12'h0FC, 12'h1C0, 12'h1FC, 12'h2C0, 12'h2FC,
@@ -628,6 +632,15 @@ module lfe_tb;
     do begin
       other = $urandom_range(GROUPS - 1);
     end while (home_bank(other) == home_bank(group));
+    return other;
+  endfunction
+
+  // A group of neither bank 0 nor the bank of the first key
+  function automatic int far_group(int first);
+    int other;
+    do begin
+      other = $urandom_range(GROUPS - 1);
+    end while (home_bank(other) == 0 || home_bank(other) == home_bank(first));
     return other;
   endfunction
 
@@ -656,6 +669,7 @@ module lfe_tb;
         first = $urandom_range(99) < traffic_group_percent ? traffic_group : other_bank_group(traffic_group);
         return make_beat(2'b11, group_key(first), group_key(other_bank_group(first)), 0, 0);
       end
+      4: return make_beat(2'b11, group_key(traffic_group), group_key(far_group(traffic_group)), 0, 0);
       default: return make_beat(2'($urandom_range(1, 3)), pool_key(), pool_key(), 0, 0);
     endcase
   endfunction
@@ -1957,6 +1971,139 @@ module lfe_tb;
       end
     endtask
 
+    // RUN: FREE_RACE
+    // Copies the group through one epoch of lookups and a long epoch for the
+    // copy itself. The other group of the pair gets a few lookups, so that
+    // it is not the cold group of that epoch.
+    static task automatic copy_once(input int group, input int other);
+      logic [31:0] entry;
+      int start;
+      reg_write(HOT_ADDR, 64);
+      reg_write(EPOCH_ADDR, 20'hFFFFF);
+      for (int i = 0; i < 120; i++) send(2'b11, group_key(group), group_key(far_group(group)), 0, 0);
+      for (int i = 0; i < 4; i++) send(2'b11, group_key(other), group_key(far_group(other)), 0, 0);
+      drain(1000);
+      wait_cycles(100);
+      reg_write(CTRL_ADDR, 32'h1);
+
+      // The count is past 199 here, so the first write ends the epoch at once.
+      reg_write(EPOCH_ADDR, 200);
+      reg_write(EPOCH_ADDR, 20'hFFFFF);
+      start = cycle;
+      read_directory(group, entry);
+      while (copy_count(entry) < 2 && cycle - start < 3000) begin
+        wait_cycles(50);
+        read_directory(group, entry);
+      end
+      reg_write(CTRL_ADDR, 32'h0);
+      if (copy_count(entry) != 2) fail($sformatf("group %0d: DIR 0x%08h, expected two copies", group, entry));
+      check_copies_live(group, entry);
+    endtask
+
+    // One trial with groups 0 and 8 at two copies and without lookups, so
+    // that group 0 is the cold group of every epoch and group 8 the next.
+    // A TABLE_WRITE to the bank of the lane-0 flow holds the free of group
+    // 0 back until the wait limit blocks that bank.
+    static task automatic free_trial(input int limit, output bit early, output bit met);
+      logic [31:0] entry;
+      logic [31:0] slots;
+      logic [22:0] action;
+      key_t key;
+      bit error;
+      bit dropped;
+      int cycles;
+      int way;
+      int low;
+      int epoch_at;
+      reg_write(HOT_ADDR, 32'hFFFF);
+      reg_write(WAIT_LIMIT_ADDR, limit);
+      key = new_key(FREE_BANK, $urandom_range(BUCKETS - 1));
+      action = 23'($urandom);
+      way = $urandom_range(WAYS - 1);
+      stage_key(key);
+      stage(STAGE_ENTRY_ADDR, {1'b1, 8'h00, action});
+      stage(STAGE_WAY_ADDR, 32'(way));
+      traffic_kind = 4;
+      traffic_group = FREE_BANK;
+      traffic_on = 1;
+      wait_cycles(50);
+
+      // The write ends an epoch while the rebalancer is still off. The first
+      // decision follows the next epoch end, and epoch_at is the one after.
+      reg_write(EPOCH_ADDR, FREE_EPOCH);
+      epoch_at = cycle + 2 * FREE_EPOCH - FREE_EPOCH_SEEN;
+      reg_write(CTRL_ADDR, 32'h1);
+      low = 0;
+      fork
+        begin
+          table_command(TABLE_WRITE, key, 1'b1, action, way, '0, error, dropped, cycles);
+          entry_way[key] = way;
+          written[FREE_BANK].push_back(key);
+          if (error || dropped) fail($sformatf("TABLE_WRITE of key %h failed", key));
+        end
+
+        // Two keys of group 0 conflict once its copy is gone. The probe is
+        // accepted 25 cycles after epoch_at, ahead of the next free.
+        begin
+          wait (cycle >= epoch_at + 24);
+          beats.push_front(make_beat(2'b11, group_key(0), group_key(0), 0, 0));
+          repeat (20) begin
+            @(negedge clk);
+            if (!req_ready) low++;
+          end
+        end
+      join
+      traffic_on = 0;
+
+      // Group 8 is freed after epoch_at only if that scan saw group 0 with
+      // one copy.
+      wait_cycles(30);
+      read_directory(8, entry);
+      early = copy_count(entry) == 1;
+      met = !early && low == 1;
+      reg_write(CTRL_ADDR, 32'h0);
+      drain(1000);
+      $display("free_race: WAIT_LIMIT %0d, TABLE_WRITE %0d cycles, %0d stalled cycles, DIR[8] 0x%08h",
+               limit, cycles, low, entry);
+
+      // HOME COPIES
+      read_directory(0, entry);
+      if (entry[7:0] !== directory_reset(0)) fail($sformatf("group 0 lost its home copy: DIR 0x%08h", entry));
+      if (copy_count(entry) != 1) fail($sformatf("group 0 kept its copy: DIR 0x%08h", entry));
+      reg_read(SLOTS_ADDR, slots);
+      if (slots[11:0] !== 12'hAAA) fail($sformatf("a home slot of bank 0 is not live: SLOTS[0] 0x%08h", slots));
+    endtask
+
+    // Each step of the wait limit takes the free one cycle later. The first
+    // trial that is not early must have met the epoch end.
+    static task automatic run_free_race();
+      logic [31:0] entry;
+      key_t key;
+      bit early;
+      bit met;
+      int limit;
+      start_up();
+      forget_entries();
+      add_entry(0, $urandom_range(BUCKETS - 1), key);
+      add_entry(8, $urandom_range(BUCKETS - 1), key);
+      add_entry(FREE_BANK, $urandom_range(BUCKETS - 1), key);
+      reg_write(COLD_ADDR, 0);
+      early = 1;
+      for (limit = FREE_FIRST_LIMIT; limit < FREE_FIRST_LIMIT + 12 && early; limit++) begin
+        read_directory(0, entry);
+        if (copy_count(entry) < 2) copy_once(0, 8);
+        read_directory(8, entry);
+        if (copy_count(entry) < 2) copy_once(8, 0);
+        free_trial(limit, early, met);
+        if (!early && limit == FREE_FIRST_LIMIT) fail("the first trial already took the free after the epoch end");
+      end
+      limit--;
+      if (early) fail($sformatf("the free of group 0 came before the epoch end up to WAIT_LIMIT %0d", limit));
+      else if (!met) fail($sformatf("the free of group 0 passed the epoch end at WAIT_LIMIT %0d without meeting it", limit));
+      else $display("free_race: the free met the epoch end at WAIT_LIMIT %0d", limit);
+      drain(1000);
+    endtask
+
     // RESET STEPS
     static task automatic expect_no_bist(input int cycles);
       logic [31:0] data;
@@ -2714,7 +2861,11 @@ module lfe_tb;
   endclass
 
   // RUN SELECTION
+  // Sign-off takes twelve runs at most, so +test can name several, separated
+  // by commas, which follow each other.
   initial begin
+    string names [$];
+    int start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ram_fault=%d", ram_fault));
@@ -2723,20 +2874,30 @@ module lfe_tb;
     run_upper = {$urandom, $urandom, 16'($urandom)};
     runs::staging_forget();
     $display("run %s, seed %0d", test_name, seed);
-    case (test_name)
-      "workload": runs::run_workload();
-      "conflict": runs::run_conflict();
-      "backpressure": runs::run_backpressure();
-      "elephant": runs::run_elephant();
-      "write_race": runs::run_write_race();
-      "double_error": runs::run_double_error();
-      "resets": runs::run_resets();
-      "after_reset": runs::run_after_reset();
-      "bist": runs::run_bist();
-      "tck_stopped": runs::run_tck_stopped();
-      "registers": runs::run_registers();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    foreach (names[i]) begin
+      case (names[i])
+        "workload": runs::run_workload();
+        "conflict": runs::run_conflict();
+        "backpressure": runs::run_backpressure();
+        "elephant": runs::run_elephant();
+        "write_race": runs::run_write_race();
+        "free_race": runs::run_free_race();
+        "double_error": runs::run_double_error();
+        "resets": runs::run_resets();
+        "after_reset": runs::run_after_reset();
+        "bist": runs::run_bist();
+        "tck_stopped": runs::run_tck_stopped();
+        "registers": runs::run_registers();
+        default: fail($sformatf("no run named %s", names[i]));
+      endcase
+    end
     finish_run();
   end
 

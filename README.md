@@ -24,7 +24,8 @@ and no whole sign-off run yet.
 
 Figures come from the runs named; `runs/runs.csv` gives the commit of each
 and `runs/*.rst` the record. freeze_top is the bench, coverage and mutant
-run of the frozen RTL (e78f669) with the bench of b3b6e37.
+run of the frozen RTL (e78f669) with the bench of b3b6e37, and
+free_race_mutants the same run with the bench that adds `free_race`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -43,8 +44,8 @@ run of the frozen RTL (e78f669) with the bench of b3b6e37.
 | static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top not measured | bank_route_3 |
 | memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles on the netlists, stuck SRAM found | top_cts_3 netlist (routed in top_route_1) |
 | scan shift | every chain | 106 chains shift through on the netlists | top_cts_3 netlist (routed in top_route_1) |
-| mutants | 85% and 70% | top 29 of 30, 17 of 20; bank 30 of 30, 20 of 20 | freeze_top, bank_route_3 |
-| coverage | 90% lines and branches | top 96.8% and 93.2%; bank 100% and 100% | freeze_top, bank_route_3 |
+| mutants | 85% and 70% | top 29 of 30, 18 of 20; bank 30 of 30, 20 of 20 | free_race_mutants, bank_route_3 |
+| coverage | 90% lines and branches | top 96.8% and 93.2%; bank 100% and 100% | free_race_mutants, bank_route_3 |
 
 ## What is closed and what is open
 
@@ -102,8 +103,6 @@ Open (each in `signoff/pending` with its figure):
   the top's final netlist.
 - Scan wiring over 3%: the bank alone at 3.05%, and with the top 3.38%,
   mostly the 144 links from the north-edge scan pins across the north banks.
-- Mutant `free_exists` of the rebalancer survives (no bench run reaches
-  group 0 freeing its copy in the cycle of an epoch end).
 
 ## Building and testing
 
