@@ -37,3 +37,4 @@ burgos_lfe,checks_bad_inputs,35dace4,rtl,,,,,,,,check-bad-inputs: BIST fails on 
 burgos_lfe,top_route_2,60b6c9b,drt,-24.1,-522.0,-35.8,72,119,,67977,route stage repair on the balanced database of top_route_1 with buffer removal and last gasp skipped (setup -159.4 to -24.1 ps); about 2820 hold buffers; 150 ps of OCV derate on paths that part near the trunk root; detailed route on 12 threads: 49616 violations after iteration 0, 119 after iteration 13, 121 after iteration 14, stalled
 lfe_bank,bank_route_4,601caab,finish,5.8,0,9.8,0,0,2300,15998,rebuilt from an empty build folder; same figures as bank_route_3; ECO found nothing to repair
 lfe_bank,bank_signoff_5,601caab,signoff,5.8,0,9.8,0,0,2300,15998,SIGNOFF PASS on bank_route_4 with the figures of bank_signoff_4
+burgos_lfe,free_race_mutants,2edf333,rtl,,,,,,,,bench with free_race: mutants 29 of 30 and 18 of 20 (free_exists caught); coverage 96.8% and 93.2%; three equivalent survivors
