@@ -40,10 +40,31 @@ round=1
 while [ "$round" -le "$rounds" ] && [ "$best_count" -gt 0 ]; do
   out=5_2_route_clean_$round
   out_report=$reports/5_route_drc_clean_$round.rpt
-  rm -f "$out_report"
-  "$@" run RUN_SCRIPT="$here/route_clean.tcl" RUN_LOG_NAME_STEM="$out" \
-    ROUTE_CLEAN_IN="$best" ROUTE_CLEAN_IN_REPORT="$best_report" \
-    ROUTE_CLEAN_OUT="$out" ROUTE_CLEAN_OUT_REPORT="$out_report"
+  # The router stops on the first pin left without an access point
+  # (DRT-1231). Its cell joins the blocked cells, whose neighbours' nets
+  # are routed again too, and the round starts over, three times at most.
+  blocked=$reports/${out}_blocked.txt
+  : > "$blocked"
+  for attempt in 1 2 3 4; do
+    rm -f "$out_report" "$results/$out.odb"
+    set +e
+    "$@" run RUN_SCRIPT="$here/route_clean.tcl" RUN_LOG_NAME_STEM="$out" \
+      ROUTE_CLEAN_IN="$best" ROUTE_CLEAN_IN_REPORT="$best_report" \
+      ROUTE_CLEAN_OUT="$out" ROUTE_CLEAN_OUT_REPORT="$out_report" \
+      ROUTE_CLEAN_BLOCKED="$blocked" 2>&1 | tee "$reports/$out.log"
+    status=${PIPESTATUS[0]}
+    set -e
+    if [ "$status" -eq 0 ]; then
+      break
+    fi
+    pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$reports/$out.log" | head -1)
+    if [ -z "$pin" ] || [ "$attempt" -eq 4 ]; then
+      echo "route_clean: FAIL, round $round stopped (see $reports/$out.log)" >&2
+      exit 1
+    fi
+    echo "route_clean: round $round, attempt $attempt stopped on $pin without access"
+    echo "${pin%/*}" >> "$blocked"
+  done
   if [ ! -f "$results/$out.odb" ] || [ ! -f "$out_report" ]; then
     echo "route_clean: FAIL, round $round wrote no database or report" >&2
     exit 1

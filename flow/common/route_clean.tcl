@@ -9,8 +9,9 @@
 # session of its own cleared them), so each round is a session of its own,
 # and the make target (top-route) runs the rounds.
 #
-# ROUTE_CLEAN_IN and ROUTE_CLEAN_OUT are database names in RESULTS_DIR, and
-# ROUTE_CLEAN_IN_REPORT and ROUTE_CLEAN_OUT_REPORT the violation reports.
+# ROUTE_CLEAN_IN and ROUTE_CLEAN_OUT are database names in RESULTS_DIR,
+# ROUTE_CLEAN_IN_REPORT and ROUTE_CLEAN_OUT_REPORT the violation reports, and
+# ROUTE_CLEAN_BLOCKED a file of cells whose pins had no access point.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ROUTE_CLEAN_IN).odb 5_1_grt.sdc
@@ -32,11 +33,14 @@ if {[info exists ::env(DISABLE_VIA_GEN)] && $::env(DISABLE_VIA_GEN)} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Signal nets of a violation report: those that it names, and with a margin
-# of ROUTE_CLEAN_MARGIN_UM those on the pins of every cell that touches a
-# violation's box grown by the margin, so that the neighbours of a blocked
-# pin move too. A violation between a net and a cell or the grid names only
-# the one signal net.
-proc clean_report_nets {block report margin} {
+# of ROUTE_CLEAN_MARGIN_UM every net whose pins span a violation's box grown
+# by the margin. Wires that only pass over a cell kept its pins from access
+# in a first version, which took only the nets on the cells near a violation
+# (DRT-1231 on a scan enable pin), so nets that cross the box go too. The
+# cells of BLOCKED, whose pins lost access in an earlier attempt, count as
+# violation boxes of their own. A violation between a net and a cell or the
+# grid names only the one signal net.
+proc clean_report_nets {block report margin {blocked {}}} {
   set names {}
   set boxes {}
   set count 0
@@ -66,9 +70,18 @@ proc clean_report_nets {block report margin} {
     }
     dict set nets $net 1
   }
-  if {$margin > 0 && $count > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $blocked {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "route_clean: blocked cell $name is not in the design"
+    }
+    set b [$inst getBBox]
+    lappend boxes [list [expr {[$b xMin] / double($dbu)}] [expr {[$b yMin] / double($dbu)}] \
+                        [expr {[$b xMax] / double($dbu)}] [expr {[$b yMax] / double($dbu)}]]
+  }
+  if {$margin > 0 && [llength $boxes] > 0} {
     # Boxes in bins of 10 um, in database units
-    set dbu [$block getDbUnitsPerMicron]
     set bin [expr {10 * $dbu}]
     set grown {}
     foreach box $boxes {
@@ -81,29 +94,25 @@ proc clean_report_nets {block report margin} {
         }
       }
     }
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
-      set b [$inst getBBox]
-      set ix0 [$b xMin]; set iy0 [$b yMin]; set ix1 [$b xMax]; set iy1 [$b yMax]
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      set b [$net getTermBBox]
+      set nx0 [$b xMin]; set ny0 [$b yMin]; set nx1 [$b xMax]; set ny1 [$b yMax]
       set hit 0
-      for {set i [expr {$ix0 / $bin}]} {!$hit && $i <= $ix1 / $bin} {incr i} {
-        for {set j [expr {$iy0 / $bin}]} {!$hit && $j <= $iy1 / $bin} {incr j} {
+      for {set i [expr {$nx0 / $bin}]} {!$hit && $i <= $nx1 / $bin} {incr i} {
+        for {set j [expr {$ny0 / $bin}]} {!$hit && $j <= $ny1 / $bin} {incr j} {
           if {![dict exists $grown "$i,$j"]} continue
           foreach g [dict get $grown "$i,$j"] {
             lassign $g gx0 gy0 gx1 gy1
-            if {$ix0 <= $gx1 && $ix1 >= $gx0 && $iy0 <= $gy1 && $iy1 >= $gy0} {
+            if {$nx0 <= $gx1 && $nx1 >= $gx0 && $ny0 <= $gy1 && $ny1 >= $gy0} {
               set hit 1
               break
             }
           }
         }
       }
-      if {!$hit} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL"} {
-          dict set nets $net 1
-        }
+      if {$hit} {
+        dict set nets $net 1
       }
     }
   }
@@ -122,8 +131,15 @@ if {![file exists $in_report]} {
 }
 set iterations $::env(ROUTE_CLEAN_ITERATIONS)
 set margin $::env(ROUTE_CLEAN_MARGIN_UM)
-lassign [clean_report_nets $clean_block $in_report $margin] violations nets
-puts "route_clean: $violations violations before, [llength $nets] signal nets to route again"
+set blocked {}
+if {[info exists ::env(ROUTE_CLEAN_BLOCKED)] && [file exists $::env(ROUTE_CLEAN_BLOCKED)]} {
+  set f [open $::env(ROUTE_CLEAN_BLOCKED) r]
+  set blocked [lsort -unique [split [string trim [read $f]] "\n"]]
+  close $f
+}
+lassign [clean_report_nets $clean_block $in_report $margin $blocked] violations nets
+puts "route_clean: $violations violations before, [llength $blocked] blocked cells, [llength $nets] signal nets to route again"
+
 if {[llength $nets] == 0} {
   error "route_clean: the violations of $in_report name no signal net"
 }
