@@ -68,15 +68,17 @@ foreach line [split [read $report] \n] {
   }
   set name [string trim $line]
   if {!$listing || $name eq ""} continue
+  # A top-level port's net goes by the port's name, since get_nets takes
+  # only pins in -of_objects.
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
     puts "flat_timing: FAIL, unparsed line in the annotation report: $line"
     exit 1
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     incr unannotated
   }
