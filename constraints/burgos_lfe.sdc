@@ -55,6 +55,15 @@ if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
+# scan_in carries data only at the 100 MHz shift clock, which shift mode
+# times. At 1 GHz in the flow, a scan port path kept 1.2 ps of setup slack
+# and no room for delay, and the hold repair stopped on it with every other
+# scan link behind it unrepaired (top_route_3), so its setup is false in the
+# flow as that of scan_en is.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_in*]
+}
+
 # For the same reason scan_out, which the AND with scan_en holds low in every
 # other mode, is timed for setup only in shift mode.
 if {$mode eq "flow"} {
