@@ -13,12 +13,16 @@ IEEE 1149.1 TAP and full scan.
 
 ![The routed bank lfe_bank, run bank_route_3](runs/lfe_bank_route_3.png)
 
+![The routed top burgos_lfe, run top_route_3](runs/top_route_3.png)
+
 The design is **not signed off**. The bank is routed and signed off
-(SIGNOFF PASS on bank_route_3, run bank_signoff_4). The top is placed,
-clocked and globally routed (top_route_1, 72 overflow left in 46 gcells)
-and its route stage's timing repair is complete (top_route_2), but its
-detailed route has not finished in a recorded run, so the top has no GDS
-and no whole sign-off run yet.
+(SIGNOFF PASS on bank_route_3 and again on its rebuild bank_route_4, runs
+bank_signoff_4 and bank_signoff_5). The top is routed to a GDS with 909
+route violations left in one box of the spine (top_route_3), and its
+first whole sign-off run (top_signoff_1) fails on routing, LVS, the bank
+abstract, one clock-domain crossing, slew, clock skew and slack, each
+listed in `signoff/pending`. The figures below come from the commits that
+`runs/runs.csv` gives for each run, up to ce1becc.
 
 ## Targets and results
 
@@ -30,20 +34,22 @@ free_race_mutants the same run with the bench that adds `free_race`.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +5.8 ps (SS), hold +9.8 ps (FF), extracted | bank_route_3 |
-| clock, top | 1.0 GHz | setup +2.6 ps, hold +5.0 ps in the flow's mode with placement parasitics; with global-route parasitics after the route stage's repair, setup -24.1 ps and hold -35.8 ps; not detail-routed | top_cts_3, top_route_2 |
+| clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted, func: setup -145.5 ps on 307 endpoints (SS), hold -112.4 ps (FF); shift mode -9.3 ns on the `trst_n` budget; flat over both levels func SS setup -216.3 ps | top_signoff_1 |
 | throughput | 2 lookups a cycle | 2.000 | bench `workload` |
 | latency | at most 14, equal from every bank | 12 from every bank | bench `workload` |
-| cells | about 177,000 | 191,868 placed with the tree (top 63,884 and 8 banks of 15,998); synthesis 44,408 top, 11,147 bank | top_cts_1, bank_route_3 |
+| cells | about 177,000 | 195,431 routed (top 67,447 and 8 banks of 15,998); synthesis 44,408 top, 11,147 bank | top_route_3, bank_route_4 |
 | SRAMs | 32 | 32 (4 a bank, 8 banks) | |
 | bank utilization | 54% | 54.2% routed | bank_route_3 |
 | outline | near 2.5:1 | 654.4 x 271.8 um, 2.41 | top_place_10 |
 | channels | at most 12 um | widest 11.7 um (west edge) | top_cts_1 |
-| chains | at most 320 flops, within 5% | 106 chains of 278 to 291 flops (4.5%), every bank chain on a top chain | top_cts_1 |
-| scan wiring | at most 3% of wire | bank 3.05% routed (fails); top with banks 3.38%, estimate (fails) | bank_route_3, top_cts_1 |
-| SLVT | at most 25% of cells | 2.2% of all cells (bank 0%) | top_cts_1 |
-| static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top not measured | bank_route_3 |
-| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles on the netlists, stuck SRAM found | top_cts_3 netlist (routed in top_route_1) |
-| scan shift | every chain | 106 chains shift through on the netlists | top_cts_3 netlist (routed in top_route_1) |
+| chains | at most 320 flops, within 5% | 106 chains of 278 to 291 flops (4.5%), every bank chain on a top chain | top_route_3 |
+| scan wiring | at most 3% of wire | bank 3.05% routed (fails); top with banks 3.17% routed (fails) | bank_route_4, top_route_3 |
+| SLVT | at most 25% of cells | 2.8% of all cells (bank 0%) | top_route_3 |
+| clock skew | at most 100 ps | bank 134 ps at SS with its SRAM pins (fails); flat 396 ps at SS (fails) | bank_route_4, top_route_3 |
+| static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top within its 2.0% (sign-off ir check) | bank_route_3, top_signoff_1 |
+| routing | DRC-clean GDS | bank clean; top 909 violations in one box of the spine | bank_route_4, top_route_3 |
+| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles on the final netlists, stuck SRAMs found | top_route_3 |
+| scan shift | every chain | 106 chains shift through on the final netlists | top_route_3 |
 | mutants | 85% and 70% | top 29 of 30, 18 of 20; bank 30 of 30, 20 of 20 | free_race_mutants, bank_route_3 |
 | coverage | 90% lines and branches | top 96.8% and 93.2%; bank 100% and 100% | free_race_mutants, bank_route_3 |
 
@@ -60,8 +66,9 @@ Closed:
   CI.
 - Bank: floorplan, grid, scan with buffered ports, clock tree, routing to a
   DRC-clean GDS, a routed ECO stage, timing views at SS, FF and TT, and
-  SIGNOFF PASS (bank_signoff_4 on bank_route_3). Its own scan-wiring figure
-  is open (below).
+  SIGNOFF PASS (bank_signoff_4 on bank_route_3). Rebuilt from an empty build
+  folder it gives the same figures and SIGNOFF PASS again (bank_route_4,
+  bank_signoff_5). Its own scan-wiring and skew figures are open (below).
 - Top: floorplan with a 64 um spine, placed at a density of 0.30, 34
   stitched chains with lockup latches, the hand-placed clock trunk, bump
   sources for IR, and the scan shift and memory BIST simulations on its
@@ -70,8 +77,14 @@ Closed:
   the three faults that kept the route from converging (runs/top_grt_1.rst):
   clock rules that restarted the router's rounds, M7 closed over the banks
   by the router (north-pin nets forced through them), and a routed clock
-  5 to 235 ps later than the tree step's estimate. Fifteen rounds leave 72
-  overflow in 46 gcells over the directory (top_route_1).
+  5 to 235 ps later than the tree step's estimate. Fifteen rounds leave 28
+  overflow on the rebuilt top (top_route_3).
+- Top detailed route: bounded at the router's twelfth iteration, with
+  clean-up rounds that route the nets left in violation again
+  (`flow/common/route_clean.sh`), and the band between a bank's
+  obstructions and its north edge blocked (top_route_3). The finish, the
+  GDS and a whole sign-off run followed (top_signoff_1), with the scan,
+  BIST, flat timing and targets scripts on the same folders.
 - Project checks: flat timing (`make check-flat`), scan shift, BIST,
   four-state and targets scripts. The scan shift and flat timing scripts
   were seen to fail on a bad input, and the targets script fails on the
@@ -79,30 +92,41 @@ Closed:
   four engine faults (read-0 and read-1 compare, a late and a last failing
   address) and the four-state script failing on `pslverr` without reset,
   with both passing on the clean RTL (runs/checks_bad_inputs.rst). The
-  stuck-bit SRAM model now plants faults in two SRAMs of the named bank,
-  and the BIST script has not yet run with it on netlists.
+  stuck-bit SRAM model plants faults in two SRAMs of the named bank.
+- Bench run `free_race`, which catches the rebalancer's `free_exists`
+  mutant (free_race_mutants); the three survivors left are equivalent.
 
 Open (each in `signoff/pending` with its figure):
 
-- The top's detailed route. The route stage's repair now completes: with
-  buffer removal and the last-gasp pass skipped, setup went from -159.4 ps
-  to -24.1 ps and hold repair left -35.8 ps on a scan input path, with
-  global-route parasitics (top_route_2). The 5% derate over an insertion
-  delay of about 820 ps costs about 150 ps between top registers whose
-  clock paths part near the root. The detailed route of that database had
-  gone through fifteen iterations (49,616 violations after the first, 119
-  after the fourteenth and 121 after the fifteenth, each iteration slower
-  than the last on about one thread) and had stalled when these figures
-  were written. Where the last violations lie was not read (the router
-  reports only at its end); the gcells left over capacity by the global
-  route, over the directory, are the likely place. The next run bounds the
-  router's iterations and clears the rest in the ECO stage, or relieves
-  that region before the global route.
-- The top's GDS and whole sign-off run; its IR, skew and insertion delay
-  after routing; flat timing across the hierarchy; the BIST and scan runs on
-  the top's final netlist.
-- Scan wiring over 3%: the bank alone at 3.05%, and with the top 3.38%,
-  mostly the 144 links from the north-edge scan pins across the north banks.
+- The top's route violations: 909 after the router's twelfth iteration,
+  all but two in x = 260 to 280 um, y = 110 to 140 um, where the clock
+  gates of the directory's copies stand together and the branch balance
+  stacks 370 delay buffers beside them (cell density 0.43 against the
+  placer's 0.30). A clean-up round on the 2,996 nets of that box went to
+  28,552 violations in its first iteration and was stopped. Moving the
+  delay buffers up their wires changed nothing (top_grt_2). The next pass
+  pads the clock gates at placement. The routing, LVS and DRC checks of
+  the sign-off run fail on this box.
+- The top's sign-off run (top_signoff_1): setup -145.5 ps in functional
+  mode at SS, about 150 ps of it the 5% derate over an 800 ps insertion
+  delay; hold -112.4 ps on scan links into the spine controller's result
+  branch, a late branch on a long clock wire with 543 ps of slew and 168 ps
+  of port skew; the shift mode's budget for `trst_n` (-9.3 ns) and for the
+  bank scan outputs (-0.55 ns); the bank abstract that the top was built
+  from, which is the tree-stage one. The flow's mode now leaves `scan_in`
+  setup untimed so that hold repair gets past the scan ports (not yet run).
+  The ECO stage has not been run on the top.
+- A clock-domain crossing fault in functional mode: a BIST run started
+  from APB clears the results while the TAP's done level still reads
+  high, so a TAP capture in that window can read changing results. The
+  fix is to `lfe_bist_ctrl` (clear the pass bits and results four `tck`
+  periods after `bist_done`) and needs an RTL change after freeze, with
+  this sign-off report as its reason.
+- Scan wiring over 3%: the bank alone at 3.05%, and with the top 3.17%,
+  mostly the links from the north-edge scan pins across the north banks.
+- The targets script counts the tree builder's dummy loads as drivers
+  without parasitics, and the bank's skew of 134 ps includes its SRAM clock
+  pins at 141 ps against flops up to 275 ps.
 
 ## Building and testing
 
