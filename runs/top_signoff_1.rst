@@ -96,9 +96,14 @@ Project checks on the same folders
   11.7 um, chains and their balance pass. Scan wiring 3.17% of the wire of
   the top and banks fails against 3%. Flat clock skew is 396 ps at SS
   and 335 ps at FF against 100 ps, with insertion delays of 543 to 939 ps
-  at SS. The parasitics items fail on 1,962 drivers without parasitics,
-  which are the tree builder's dummy loads: their outputs have no net, and
-  the script counts them, where ``flat_timing.tcl`` leaves them out.
+  at SS. The parasitics items first failed on 1,962 drivers without
+  parasitics (178 in the bank alone), which are the tree builder's dummy
+  loads: their outputs have no net, and the script counted them, where
+  ``flat_timing.tcl`` leaves them out. With the same rule in the script,
+  the parasitics items pass at both levels, and the bank fails only on its
+  scan wiring (3.05%) and its clock skew at SS (134 ps, SRAM clock pins at
+  141 ps against flops up to 275 ps). The rule was not tried on a SPEF with
+  a net taken out.
 
 Not run: the ECO stage on this database, and the whole sign-off run with
 the crossings configuration of fc3fee2.

@@ -319,7 +319,7 @@ def liberty_files(corner):
     return files
 
 
-def sta_script(level, mode, corner, netlists, spefs, sdc):
+def sta_script(level, mode, corner, netlists, spefs, sdc, annotation):
     lines = [f"read_liberty {{{lib}}}" for lib in liberty_files(corner)]
     lines += [f"read_verilog {{{netlist}}}" for netlist in netlists]
     lines.append(f"link_design {level}")
@@ -329,7 +329,37 @@ def sta_script(level, mode, corner, netlists, spefs, sdc):
         lines.append(f"  read_spef -path [get_full_name $inst] {{{spefs[1]}}}")
         lines.append("  puts \"RESULT bank_spef [get_full_name $inst]\"")
         lines.append("}")
-    lines.append("report_parasitic_annotation -report_unannotated")
+    # Drivers without a load, such as the tree builder's dummy loads, have
+    # no net to annotate and are left out of the count.
+    lines.append(f"report_parasitic_annotation -report_unannotated > {{{annotation}}}")
+    lines.append(f"set report [open {{{annotation}}}]")
+    lines.append("set listing 0")
+    lines.append("set loaded 0")
+    lines.append("set unloaded 0")
+    lines.append("foreach line [split [read $report] \\n] {")
+    lines.append("  if {[regexp {^Found \\d+ (partially )?unannotated drivers} $line]} {")
+    lines.append("    set listing 1")
+    lines.append("    continue")
+    lines.append("  }")
+    lines.append("  set name [string trim $line]")
+    lines.append("  if {!$listing || $name eq \"\"} continue")
+    lines.append("  set pin [get_pins -quiet $name]")
+    lines.append("  if {$pin ne \"\"} {")
+    lines.append("    set net [get_nets -quiet -of_objects $pin]")
+    lines.append("  } elseif {[get_ports -quiet $name] ne \"\"} {")
+    lines.append("    set net [get_nets -quiet $name]")
+    lines.append("  } else {")
+    lines.append("    puts \"RESULT unparsed $line\"")
+    lines.append("    continue")
+    lines.append("  }")
+    lines.append("  if {$net ne \"\" && [llength [get_pins -quiet -of_objects $net -filter \"direction == input\"]]} {")
+    lines.append("    incr loaded")
+    lines.append("  } else {")
+    lines.append("    incr unloaded")
+    lines.append("  }")
+    lines.append("}")
+    lines.append("close $report")
+    lines.append("puts \"RESULT annotation $listing $loaded $unloaded\"")
     lines.append(f"set ::env(SIGNOFF_MODE) {mode}")
     lines.append("set ::clock_tree_built 1")
     lines.append(f"read_sdc {{{sdc}}}")
@@ -368,13 +398,14 @@ def parse_sta(text):
         if line.startswith("RESULT end"):
             figures["end"] = True
             continue
-        match = re.match(r"^\s*Found (\d+) unannotated drivers", line)
+        match = re.match(r"^RESULT annotation ([01]) (\d+) (\d+)$", line)
         if match:
-            unannotated = int(match.group(1))
+            if match.group(1) == "1":
+                unannotated = int(match.group(2))
+                figures["unloaded"] = int(match.group(3))
             continue
-        match = re.match(r"^\s*Found (\d+) partially unannotated drivers", line)
-        if match:
-            figures["partial"] = int(match.group(1))
+        if line.startswith("RESULT unparsed"):
+            figures["unparsed"] = line
             continue
         if clock is not None:
             if re.match(r"^rise -> rise", line):
@@ -393,7 +424,8 @@ def run_sta(work, level, mode, corner, netlists, spefs, sdc):
     script = os.path.join(work, f"sta_{mode}_{corner}.tcl")
     log = os.path.join(work, f"sta_{mode}_{corner}.log")
     with open(script, "w") as out:
-        out.write(sta_script(level, mode, corner, netlists, spefs, sdc))
+        out.write(sta_script(level, mode, corner, netlists, spefs, sdc,
+                             os.path.join(work, f"annotation_{mode}_{corner}.rpt")))
     try:
         done = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", script], cwd=ROOT,
                               capture_output=True, text=True, timeout=3600)
@@ -665,8 +697,8 @@ def timing_lines(report, args, build, work, result):
         if figures["status"] != 0 or not figures.get("end"):
             report.error(name, f"sta did not finish, see {figures['log']}")
             continue
-        if figures["unannotated"] is None:
-            report.error(name, f"no parasitic annotation report, see {figures['log']}")
+        if figures["unannotated"] is None or figures.get("unparsed"):
+            report.error(name, f"no parasitic annotation report, or a line of it unread, see {figures['log']}")
             continue
         if figures["unannotated"] > 0:
             report.error(f"parasitics {mode} {corner}",
@@ -676,8 +708,8 @@ def timing_lines(report, args, build, work, result):
             continue
         setup = figures["setup"]
         hold = figures["hold"]
-        if figures.get("partial"):
-            print(f"      {mode} {corner}: {figures['partial']} drivers partly annotated")
+        if figures.get("unloaded"):
+            print(f"      {mode} {corner}: {figures['unloaded']} drivers without a load, not counted")
         report.line(name, f"setup {setup:.1f} ps, hold {hold:.1f} ps ({scope})", "both at least 0",
                     setup >= 0 and hold >= 0)
 
