@@ -124,9 +124,12 @@ Open (each in `signoff/pending` with its figure):
   this sign-off report as its reason.
 - Scan wiring over 3%: the bank alone at 3.05%, and with the top 3.17%,
   mostly the links from the north-edge scan pins across the north banks.
-- The targets script counts the tree builder's dummy loads as drivers
-  without parasitics, and the bank's skew of 134 ps includes its SRAM clock
-  pins at 141 ps against flops up to 275 ps.
+- The bank's clock skew of 134 ps at SS against 100 ps, between its SRAM
+  clock pins at 141 ps and flops up to 275 ps (targets script).
+- The rtl check of the top: 1,320 registers' next states differ from the
+  RTL, with 410 netlist registers whose names synthesis did not keep, so
+  the comparison cannot pair them; equivalence with the synthesised
+  netlist passes.
 
 ## Building and testing
 
