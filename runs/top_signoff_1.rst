@@ -102,8 +102,9 @@ Project checks on the same folders
   ``flat_timing.tcl`` leaves them out. With the same rule in the script,
   the parasitics items pass at both levels, and the bank fails only on its
   scan wiring (3.05%) and its clock skew at SS (134 ps, SRAM clock pins at
-  141 ps against flops up to 275 ps). The rule was not tried on a SPEF with
-  a net taken out.
+  141 ps against flops up to 275 ps). With the first net's section taken out
+  of a copy of the bank's SPEF, the item fails in every mode (``1 drivers
+  without parasitics``), by hand and not in ``make check-bad-inputs``.
 
 Not run: the ECO stage on this database, and the whole sign-off run with
 the crossings configuration of fc3fee2.
