@@ -27,9 +27,17 @@ checks that failed, with their first lines::
         fail port_skew/func/SS/clk: 0.16792 ns (at most 0.05), u_spine_ctl.control_bist_fail_addr[23]$_DFF_P_/CLK at 0.8639, mean 0.696
         fail slew/func/TT: 251.18 ps (at most 60), u_frontend.u_dir.dir_copy_slot[21]$_DFF_P_/CLK; 96 of 9850 pins over
 
+The rtl check failed too::
+
+  FAIL  rtl          4 of 6 items passed
+        fail registers: 1320 of 9442 registers' next states differ from the RTL: ...
+        note: 410 registers of the final netlist have no partner: _71426_, _71427_, _71428_, _71429_, scan_lockup_17_0 and 405 more
+
 Passed: lock, size, placement, design, grid, bench, power, coverage, equiv,
-parasitics, corners, ir, gatesim, exceptions, constrained and sdc. The
-static IR drop at the top is within its 2.0% share.
+parasitics, corners, ir, gatesim, exceptions, constrained, sdc and mutants.
+The static IR drop at the top is within its 2.0% share. The DRC of the
+top's GDS had not ended after 75 minutes when this record was written, so
+the run has no verdict line here.
 
 What the failures come from
 ---------------------------
@@ -72,6 +80,10 @@ What the failures come from
   stage's hold repair stopped on a scan port path that had 1.2 ps of setup
   at 1 GHz, and left the links behind it. The flow's mode now leaves the
   setup of ``scan_in`` untimed, as it does for ``scan_en``; not yet run.
+- rtl: synthesis of the top left 410 registers without their RTL names,
+  so the comparison cannot pair them, and the registers fed by them read
+  as different. Equivalence with the synthesised netlist passes. Keeping
+  register names in the top's synthesis is the next change.
 - Shift mode: ``trst_n`` is timed with a 10 ns input delay on ``tck``, and
   through the test bypass of the reset synchronisers it reaches ``clk``
   registers and the TAP's falling-edge registers with no budget left
