@@ -23,7 +23,7 @@ first whole sign-off run (top_signoff_1) fails on routing, LVS, the bank
 abstract, one clock-domain crossing, slew, clock skew, slack and the rtl
 comparison, each listed in `signoff/pending`; its DRC had not ended when
 this was written. The figures below come from the commits that
-`runs/runs.csv` gives for each run, up to ce1becc.
+`runs/runs.csv` gives for each run, up to 1c2d761.
 
 ## Targets and results
 
