@@ -36,8 +36,20 @@ The rtl check failed too::
 Passed: lock, size, placement, design, grid, bench, power, coverage, equiv,
 parasitics, corners, ir, gatesim, exceptions, constrained, sdc and mutants.
 The static IR drop at the top is within its 2.0% share. The DRC of the
-top's GDS had not ended after 75 minutes when this record was written, so
-the run has no verdict line here.
+top's GDS took 115 minutes, and the run ended::
+
+  FAIL  drc          3 of 10 items passed, 6901 s
+        fail rule/M4.S.2: 58 of 'Min. horizontal spacing between M4 : 40nm' at (272.58, 135.04) in burgos_lfe, ...
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail lfe_bank: no run of its own has judged this GDS; see 'signoff help levels'
+  ERROR record       0 of 1 items passed, 0 s
+        error run: runs/signoff.csv has no row for burgos_lfe: run once with --record, and commit it
+  SIGNOFF FAIL burgos_lfe (not signed off): 18 passed; failed: rtl, structure, crossings, macros, routing, drc, lvs, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every DRC marker lies in x = 263 to 277 um, y = 122 to 136 um. The levels
+item fails because the checkout's bench had changed (``free_race``) since
+the bank's passing run, and the record item because the run was not
+recorded.
 
 What the failures come from
 ---------------------------

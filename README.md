@@ -21,8 +21,8 @@ bank_signoff_4 and bank_signoff_5). The top is routed to a GDS with 909
 route violations left in one box of the spine (top_route_3), and its
 first whole sign-off run (top_signoff_1) fails on routing, LVS, the bank
 abstract, one clock-domain crossing, slew, clock skew, slack and the rtl
-comparison, each listed in `signoff/pending`; its DRC had not ended when
-this was written. The figures below come from the commits that
+comparison, DRC in the same box of the spine, and on two items of its
+own run (levels, record), each listed in `signoff/pending`. The figures below come from the commits that
 `runs/runs.csv` gives for each run, up to 1c2d761.
 
 ## Targets and results
