@@ -48,3 +48,7 @@ The routed bank reaches 0.144 um further towards its north edge than the
 tree-stage abstract shows, so the top's route stage now blocks the band
 between a bank's obstructions and its north edge on M1 to M6
 (``pre_drt.tcl``). The top's sign-off run reads the finished bank's views.
+
+After the bench gained ``free_race``, the whole run was repeated on the
+same bank (bank_signoff_6, ``-j 8``, 13 minutes) and again ended with
+SIGNOFF PASS and the same figures.

@@ -42,3 +42,4 @@ burgos_lfe,top_cts_4,03f3151,cts,,,5.0,,,,64202,rebuilt from an empty build fold
 burgos_lfe,top_route_3,e56bbb8,drt,-14.7,-56.8,-86.9,28,909,,67447,route stage on top_cts_4 (28 overflow; hold repair stopped on a scan port path); router bounded at iteration 11; 909 violations in one box over the directory's clock gates and 370 delay buffers; clean-up round stopped at 28552
 burgos_lfe,top_grt_2,8a1336d,grt,,,,38,,,,probe on a copy of top_route_3: delay buffers halfway to their net's driver; box unchanged (370 buffers) and balance target 837.4 ps; not taken
 burgos_lfe,top_signoff_1,8a1336d,signoff,-145.5,-10050,-112.4,,909,,67447,SIGNOFF FAIL on top_route_3: routing drc lvs macros crossings electrical slack clocks structure rtl levels record; flat timing runs after a13f8b2; scan and BIST pass on the final netlists
+lfe_bank,bank_signoff_6,5625e3b,signoff,5.8,0,9.8,0,0,2300,15998,SIGNOFF PASS on bank_route_4 with the bench that adds free_race (13 min at -j 8); same figures

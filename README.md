@@ -17,7 +17,8 @@ IEEE 1149.1 TAP and full scan.
 
 The design is **not signed off**. The bank is routed and signed off
 (SIGNOFF PASS on bank_route_3 and again on its rebuild bank_route_4, runs
-bank_signoff_4 and bank_signoff_5). The top is routed to a GDS with 909
+bank_signoff_4, bank_signoff_5 and, with the current bench,
+bank_signoff_6). The top is routed to a GDS with 909
 route violations left in one box of the spine (top_route_3), and its
 first whole sign-off run (top_signoff_1) fails on routing, LVS, the bank
 abstract, one clock-domain crossing, slew, clock skew, slack and the rtl
