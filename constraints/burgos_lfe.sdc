@@ -77,10 +77,13 @@ if {$mode eq "func"} {
 }
 
 # Scan shift: every flop takes scan_in, clock gates are held open and the
-# reset synchronisers pass their pins.
+# reset synchronisers pass their pins. The tester loads SCAN_CONFIG through
+# the TAP before the shift and then holds trst_n high with tck stopped, since
+# trst_n would clear SCAN_CONFIG, so trst_n is a constant of the mode.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports trst_n]
 }
 
 # Scan capture and tester BIST both run clk at speed with test_mode high and
@@ -158,7 +161,14 @@ set_output_delay {*}$outside_tck -clock_fall -min 0 [get_ports tdo]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$outside_clk -max $clk_half $test_inputs
 set_input_delay {*}$outside_clk -min 0 $test_inputs
-set_output_delay {*}$outside_clk -max $clk_half [get_ports scan_out*]
+# In shift mode each scan_out bit comes from a lockup latch that opens at the
+# falling edge, and the tester strobes it 1 ns before the next rising edge.
+if {$mode eq "shift"} {
+  set scan_out_budget 1000.0
+} else {
+  set scan_out_budget $clk_half
+}
+set_output_delay {*}$outside_clk -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside_clk -min 0 [get_ports scan_out*]
 
 # RESETS

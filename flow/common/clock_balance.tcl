@@ -4,7 +4,8 @@
 # (below one leaf of a hand-placed trunk, where ::clock_leaf_pattern names
 # the leaf buffers). Each branch whose mean arrival is early is delayed by a
 # buffer at its roots, one buffer a round, until all come within 10 ps of
-# the target.
+# the target. With share set, branches whose roots lie on one net share
+# the buffer.
 
 # EDITS
 # Delay buffers go in between these two calls. After the tree step the
@@ -182,7 +183,7 @@ proc branch_means {block port} {
 # registers' branches reach. A buffer adds about 20 ps, so a branch less
 # than 10 ps early is left alone, because chasing a moving target only
 # raises the insertion delay.
-proc balance_clock_branches {port rounds quantile {prefix clock_delay}} {
+proc balance_clock_branches {port rounds quantile {prefix clock_delay} {share 0}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm $port] getNet]
@@ -214,6 +215,12 @@ proc balance_clock_branches {port rounds quantile {prefix clock_delay}} {
     set inserted 0
     set late 0
     clock_edit_begin
+    # With share set, early branches whose roots are all on one net share
+    # one buffer, which takes all their roots, so that the gates of one leaf
+    # net get one delay chain between them and not one each.
+    array unset group_pins
+    array unset group_early
+    set order {}
     dict for {branch entry} $means {
       set early [expr {$target - [lindex $entry 0]}]
       if {$early < -10} {
@@ -222,18 +229,42 @@ proc balance_clock_branches {port rounds quantile {prefix clock_delay}} {
       if {$early < 10 || ![info exists roots($branch)]} {
         continue
       }
-      set cell [expr {$early > 24 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-      set pins [clock_pins $roots($branch)]
-      set first [lindex $roots($branch) 0]
-      lassign [$first getAvgXY] - x y
+      set nets {}
+      foreach iterm $roots($branch) {
+        lappend nets [[$iterm getNet] getName]
+      }
+      set nets [lsort -unique $nets]
+      set key [expr {$share && [llength $nets] == 1 ? "net:[lindex $nets 0]" : "branch:$branch"}]
+      if {![info exists group_pins($key)]} {
+        lappend order $key
+      }
+      lappend group_pins($key) {*}$roots($branch)
+      if {![info exists group_early($key)] || $early < $group_early($key)} {
+        set group_early($key) $early
+      }
+    }
+    foreach key $order {
+      set cell [expr {$group_early($key) > 24 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+      set pins [clock_pins $group_pins($key)]
+      # A shared buffer stands at the middle of its loads, any other at its
+      # first root.
+      set located [expr {$share ? $group_pins($key) : [lrange $group_pins($key) 0 0]}]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $located {
+        lassign [$iterm getAvgXY] - x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set n [llength $located]
       insert_buffer -buffer_cell $cell -load_pins $pins \
-        -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+        -location [list [expr {$sum_x / $n / $micron}] [expr {$sum_y / $n / $micron}]] \
         -buffer_name ${prefix}_$delay_count -net_name ${prefix}_net_$delay_count
       incr delay_count
       incr inserted
     }
     clock_edit_end
-    puts [format "clock_balance: round %d, %d branches delayed, %d more than 10 ps late" $round $inserted $late]
+    puts [format "clock_balance: round %d, %d delay buffers, %d branches more than 10 ps late" $round $inserted $late]
     if {!$inserted} {
       break
     }
