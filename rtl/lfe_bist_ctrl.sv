@@ -44,10 +44,16 @@ module lfe_bist_ctrl
     FINISH
   } state_t;
 
+  // DRAIN lasts SETTLE_CYCLES. The pass flag and the results are cleared only
+  // when the run starts, and the TAP's done synchroniser needs up to three
+  // TCK cycles to fall after a start from APB, so the drain also covers four
+  // TCK periods (80 clk cycles at 50 MHz).
+  localparam int SETTLE_CYCLES = 80;
+
   state_t     state;
   logic       request;
   logic       pending;
-  logic [2:0] settle;
+  logic [6:0] settle;
   logic       all_ready;
   logic       all_busy;
   logic       all_done;
@@ -75,7 +81,8 @@ module lfe_bist_ctrl
   // SEQUENCE
   // req_ready follows fe_open through a register and fe_idle is a register
   // too, so fe_idle can show idle for two cycles after the close while a key
-  // still enters. The settle count holds DRAIN for longer than that.
+  // still enters. The settle count holds DRAIN for longer than that, and for
+  // the four TCK periods above.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state           <= CLEAR;
@@ -107,7 +114,7 @@ module lfe_bist_ctrl
         end
         DRAIN: begin
           pending <= 1'b0;
-          if (settle != '1) begin
+          if (settle != 7'(SETTLE_CYCLES - 1)) begin
             settle <= settle + 1'b1;
           end else if (fe_idle && engine_idle && all_ready) begin
             state  <= START;
@@ -156,10 +163,11 @@ module lfe_bist_ctrl
       bist_done     <= 1'b1;
       bist_pass     <= !(|bank_bist_fail);
       results_valid <= 1'b1;
-    end else if (state == OPEN && request) begin
-      bist_done     <= 1'b0;
+    end else if (state == START) begin
       bist_pass     <= 1'b0;
       results_valid <= 1'b0;
+    end else if (state == OPEN && request) begin
+      bist_done     <= 1'b0;
     end
   end
 

@@ -89,11 +89,10 @@ reason = "SCAN_CONFIG is loaded through the TAP before the scan test and holds i
 
 [[crossing]]
 scheme = "qualified"
-modes = ["capture", "bist"]
 from = ["u_control.u_bist.results_valid", "u_spine_ctl.control_bist_fail", "u_spine_ctl.control_bist_fail_addr"]
 to = ["u_mgmt.u_tap.dr"]
 gated_by = ["u_mgmt.u_tap_cdc.u_done_sync.stage"]
-reason = "MBIST_RES captures the 288 result bits only while done is high in tck. In these modes only the TAP starts a run, and its next capture of MBIST_RES is at least an IR scan (10 tck cycles) after the start, while done falls in tck within 3. The results are set ahead of done at the end of a run and tck is stopped in capture."
+reason = "MBIST_RES captures the 288 result bits only while done is high in tck. A start request from the TAP or from APB drops done in clk at once, and the pass bits and the results change only when the run starts, 80 clk cycles (four TCK periods) later, while done falls in tck within three TCK cycles. The results are set ahead of done at the end of a run, and tck is stopped in capture."
 
 # RESET SYNCHRONISERS
 # In the test modes each reset pin is timed as an input of the domain that it
