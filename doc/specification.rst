@@ -367,9 +367,11 @@ controller. A request while a run is in progress is ignored. A run proceeds:
 1. ``req_ready`` falls and table commands wait.
 2. The keys already accepted finish (the front end empties and their results
    reach the FIFO), a table command in progress completes, and a copy in
-   progress is aborted and its data discarded.
-3. Every bank gets ``bist_start``, clears its write buffer and its pending copy
-   read, and runs March C-.
+   progress is aborted and its data discarded. This drain lasts at least 80
+   cycles.
+3. The pass flags and results of the last run are cleared. Every bank gets
+   ``bist_start``, clears its write buffer and its pending copy read, and runs
+   March C-.
 4. When all banks are done the controller collects the 32 results. The
    directory, slot states, hit counters, loads and the rebalancer return to
    their reset state, STATUS[1] falls, IRQ_STATUS[1] is set and ``req_ready``
@@ -393,9 +395,11 @@ done (8 each, one expected), IR scan of MBIST_RES (10), DR scan of 288 bits
 limit of 20,000. A table command or a copy abort in progress at the start can
 delay the run by up to about 100 cycles, so a second poll may be needed.
 
-The TAP reads MBIST_RES and MBIST_CTRL[2] as zero while done is low. The
-results and pass flag change only when a run starts, which is more than the
-three TCK cycles that the done synchroniser needs to fall.
+The TAP reads MBIST_RES and MBIST_CTRL[2] as zero while done is low. A
+request drops done at once, and the results and pass flag change only when
+the run starts, at least 80 ``clk`` cycles later. That is four TCK periods,
+more than the three TCK cycles that the done synchroniser needs to fall, so a
+capture never sees done high with changing results.
 
 Resets and crossings
 --------------------
@@ -569,3 +573,14 @@ RTL freeze
 The RTL is frozen at commit e78f669. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, and the commit that makes
 it names that reason. Coverage runs in CI from the freeze on.
+
+=========== =============== ==================================================
+commit      unit            reason
+=========== =============== ==================================================
+15124f7     lfe_bist_ctrl   The crossings check of the top's sign-off run
+                            top_signoff_1 found the results crossing into the
+                            TAP unqualified in functional mode, and an RTL
+                            simulation showed why. A run started from APB
+                            cleared the pass flag and results at the request,
+                            while the TAP's synchronised done still read high.
+=========== =============== ==================================================
