@@ -49,8 +49,8 @@ bist      1.0 GHz                   100 MHz     1             0
 In shift mode one 100 MHz tester clock is applied at ``clk`` and ``pclk`` in
 phase, so the chains that pass between the two clock trees shift as one
 synchronous design. The tester drives ``scan_in`` after the falling edge and
-strobes ``scan_out`` before the next rising edge, because the lockup latch
-at each ``scan_out`` bit follows its chain while the clock is low.
+strobes ``scan_out`` 1 ns before the next rising edge, because the lockup
+latch at each ``scan_out`` bit follows its chain while the clock is low.
 
 In capture mode ``clk`` pulses at 1.0 GHz. In ``bist`` mode the tester runs
 the memory BIST through the TAP with ``clk`` at speed.
