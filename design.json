@@ -101,7 +101,7 @@
       "+test=resets",
       "+test=after_reset",
       "+test=bist +ram_fault=0 +ram_fault_addr=165",
-      "+test=tck_stopped",
+      "+test=tck_stopped,bist_window",
       "+test=registers",
       "+test=write_race,free_race +seed=2"
     ]

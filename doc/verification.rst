@@ -196,6 +196,15 @@ separated by commas, which then follow each other in one simulation.
        TCK resumes. The first run, on clean SRAMs, must leave BIST_PASS all
        ones and every BIST_FAIL_ADDR zero.
      - S1
+   * - ``bist_window``
+     - After a clean run, six pairs of APB starts with TAP captures at the
+       first three TCK edges after ``req_ready`` falls. A capture with done
+       high must show pass 1 in MBIST_CTRL, or the last run's 288 bits in
+       MBIST_RES, whose done is taken from the MBIST_CTRL start of its pair
+       at the same clock phases. It follows ``tck_stopped`` in one simulation
+       and fails unless both registers were seen with done high after the
+       fall.
+     -
    * - ``registers``
      - Hit counters in the first epoch and their clear at its end. HITS of
        all 48 groups read back exactly after 144 beats of one key or two
@@ -390,6 +399,11 @@ Known misses
 - ``free_race`` finds the epoch end from the ``pready`` of the EPOCH write
   that ends it, 48 cycles later at the bench's clock phases. Its conflict
   probe has about 25 cycles of margin either way around that figure.
+- The bench's clocks keep fixed phases, so in ``bist_window`` ``req_ready``
+  falls at only two points of the TCK period, and pass and done always fall
+  in the same TCK cycle there. An early clear of the results shows in
+  MBIST_RES, but a pass flag cleared less than one ``clk`` cycle ahead of
+  done would need other phases to show in MBIST_CTRL.
 - ``test_mode`` and ``scan_en`` stay low. Scan shift and capture are checked
   by the project's scan simulation.
 - The saturation of the ECC and hit counters is not reached, and EPOCH

@@ -606,6 +606,10 @@ module lfe_tb;
   logic [287:0] bist_expected = {256'h0, 32'hFFFF_FFFF};
   logic [31:0] bist_ctrl_done = 32'h6;
 
+  // TAP captures around one BIST start, with the time of each capture edge
+  longint capture_ps [$];
+  logic [287:0] capture_data [$];
+
   localparam int WORKLOAD_BEATS = 4000;
   localparam int FREE_BANK = 5;          // bank of the lane-0 flow, and its group
   localparam int FREE_EPOCH = 128;
@@ -2662,6 +2666,187 @@ module lfe_tb;
       tap_idcode(0);
     endtask
 
+    // RUN: BIST_WINDOW
+    // One BIST start from APB, requested delay_ps after the TCK edge at which
+    // the task is called. Meanwhile the TAP idles and then scans the selected
+    // register back to back, and the fall of req_ready is timed.
+    static task automatic window_start(input int length, input longint delay_ps, input int idle, input int scans,
+                                       input longint tck_ps, output longint started_ps, output longint closed_ps);
+      logic [31:0] unused;
+      bit error;
+      bit dropped;
+      realtime started;
+      realtime finished;
+      capture_ps.delete();
+      capture_data.delete();
+      fork
+        begin
+          #(delay_ps * 1ps);
+          apb_transfer(1'b1, BIST_CTRL_ADDR, 32'h1, unused, error, dropped, started, finished);
+          if (error || dropped) fail("BIST_CTRL write to start a run failed");
+        end
+        begin
+          @(negedge req_ready);
+          closed_ps = longint'($realtime / 1ps);
+        end
+        begin
+          logic [287:0] data;
+          u_jtag.idle(idle);
+          // A DR scan captures at its third rising TCK edge.
+          for (int i = 0; i < scans; i++) begin
+            capture_ps.push_back(longint'($realtime / 1ps) + 3 * tck_ps);
+            u_jtag.dr_scan(length, '0, data);
+            capture_data.push_back(data);
+          end
+        end
+      join
+      started_ps = longint'(started / 1ps);
+    endtask
+
+    // The APB master begins a transfer at the first falling pclk edge more
+    // than 2 ps after the request, and req_ready falls crossing_ps later.
+    static function automatic longint predicted_close(longint request_ps, longint pclk_fall_ps, longint pclk_ps,
+                                                      longint crossing_ps);
+      /*verilator no_inline_task*/
+      return pclk_fall_ps + ((request_ps + 2 - pclk_fall_ps) / pclk_ps + 1) * pclk_ps + crossing_ps;
+    endfunction
+
+    static task automatic run_bist_window();
+      longint tck_ps;
+      longint pclk_ps;
+      longint pclk_fall_ps;
+      longint crossing_ps;
+      longint started_ps;
+      longint closed_ps;
+      longint edge_ps;
+      longint delay_ps;
+      int target;                        // TCK edge after the fall of req_ready
+      int target_edge;                   // the same, counted from the start of the attempt
+      int phase;
+      int edges;
+      int key;
+      int runs;
+      int waited;
+      int control_seen;
+      int result_seen;
+      int done_seen [int];               // by phase and edge: 1 done high, 2 low, 3 both
+      bit result_register;
+      bit done;
+      bit pass;
+      logic [287:0] result;
+      string name;
+      string seen;
+
+      start_up();
+      u_jtag.reset_to_idle();
+
+      // CLOCK PHASES
+      @(posedge tck);
+      edge_ps = longint'($realtime / 1ps);
+      @(posedge tck);
+      tck_ps = longint'($realtime / 1ps) - edge_ps;
+      @(negedge pclk);
+      pclk_fall_ps = longint'($realtime / 1ps);
+      @(negedge pclk);
+      pclk_ps = longint'($realtime / 1ps) - pclk_fall_ps;
+
+      // FIRST RUN, WHICH ALSO TIMES THE START ACROSS APB
+      window_start(3, 0, 0, 0, tck_ps, started_ps, closed_ps);
+      crossing_ps = closed_ps - started_ps;
+      wait_cycles(100);
+      reg_wait(BIST_CTRL_ADDR, bist_ctrl_done, 32'h7, 6000, waited);
+      check_bist_registers();
+      tap_select(IR_MBIST_CTRL);
+      tap_bist_poll(done, pass);
+      if (!done || pass !== bist_ctrl_done[2]) fail($sformatf("MBIST_CTRL done %b pass %b after the first run", done, pass));
+      tap_select(IR_MBIST_RES);
+      u_jtag.dr_scan(288, '0, result);
+      check_bist_scan(result, "after the first run");
+
+      // STARTS WITH CAPTURES AROUND THE FALL OF DONE
+      // MBIST_RES has no done bit, and the results of a clean run read as
+      // zero once cleared. Each pair of attempts therefore repeats one start,
+      // first with MBIST_CTRL and then with MBIST_RES. All clocks repeat
+      // every TCK period, so the MBIST_CTRL capture at the same edge after
+      // the fall of req_ready gives the done that MBIST_RES saw.
+      control_seen = 0;
+      result_seen = 0;
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        result_register = attempt % 2;
+        target = 1 + attempt / 4;
+        if (result_register) begin
+          name = "MBIST_RES";
+          tap_select(IR_MBIST_RES);
+        end else begin
+          name = "MBIST_CTRL";
+          tap_select(IR_MBIST_CTRL);
+        end
+        edge_ps = longint'($realtime / 1ps);
+
+        // Odd pairs put the fall of req_ready in the second half of the TCK
+        // period, with a start one pclk period later where needed.
+        if (!result_register) begin
+          delay_ps = 60000 + longint'($urandom_range(9999));
+          if (((predicted_close(edge_ps + delay_ps, pclk_fall_ps, pclk_ps, crossing_ps) - edge_ps) % tck_ps >= tck_ps / 2)
+              != ((attempt / 2) % 2 == 1)) begin
+            delay_ps += pclk_ps;
+          end
+        end
+        target_edge = int'((predicted_close(edge_ps + delay_ps, pclk_fall_ps, pclk_ps, crossing_ps) - edge_ps) / tck_ps) + target;
+
+        runs = bist_runs_seen;
+        if (result_register) window_start(288, delay_ps, target_edge - 3, 1, tck_ps, started_ps, closed_ps);
+        else window_start(3, delay_ps, (target_edge - 3) % 8, (target_edge - 3) / 8 + 5, tck_ps, started_ps, closed_ps);
+        crossing_ps = closed_ps - started_ps;
+        phase = int'((closed_ps - edge_ps) % tck_ps);
+
+        // CHECKS BY TCK EDGE AFTER THE FALL OF REQ_READY
+        seen = "";
+        foreach (capture_ps[i]) begin
+          edges = capture_ps[i] > closed_ps ? int'((capture_ps[i] - closed_ps) / tck_ps) + 1 : 0;
+          key = 8 * phase + (edges > 7 ? 7 : edges);
+          if (!result_register) begin
+            done = capture_data[i][1];
+            pass = capture_data[i][2];
+            if (capture_data[i][0] !== 1'b0) fail("MBIST_CTRL capture bit 0 is not 0");
+            if (done && pass !== bist_ctrl_done[2]) fail($sformatf("MBIST_CTRL done 1 pass %b at TCK edge %0d after the fall of req_ready", pass, edges));
+            if (!done && pass !== 1'b0) fail($sformatf("MBIST_CTRL done 0 pass 1 at TCK edge %0d after the fall of req_ready", edges));
+            // Done needs at most three TCK cycles to fall.
+            if (done && edges >= 4) fail($sformatf("MBIST_CTRL done still 1 at TCK edge %0d after the fall of req_ready", edges));
+            if (edges > 0) begin
+              done_seen[key] = (done_seen.exists(key) ? done_seen[key] : 0) | (done ? 1 : 2);
+              if (done) control_seen++;
+              seen = {seen, $sformatf(" %0d:%b", edges, done)};
+            end
+          end else begin
+            if (capture_data[i] !== '0) check_bist_scan(capture_data[i], $sformatf("at TCK edge %0d after the fall of req_ready", edges));
+            if (!done_seen.exists(key)) begin
+              seen = {seen, $sformatf(" %0d:unknown", edges)};
+            end else if (done_seen[key] == 1) begin
+              if (capture_data[i] === '0) fail($sformatf("MBIST_RES reads zero at TCK edge %0d after the fall of req_ready, where MBIST_CTRL read done 1", edges));
+              if (edges > 0) result_seen++;
+              seen = {seen, $sformatf(" %0d:1", edges)};
+            end else if (done_seen[key] == 2) begin
+              if (capture_data[i] !== '0) fail($sformatf("MBIST_RES not zero at TCK edge %0d after the fall of req_ready, where MBIST_CTRL read done 0", edges));
+              seen = {seen, $sformatf(" %0d:0", edges)};
+            end else begin
+              fail($sformatf("MBIST_CTRL read done 0 and 1 at TCK edge %0d after a fall of req_ready %0d ps into the period", edges, phase));
+            end
+          end
+        end
+        $display("bist_window: %s, req_ready fell %0d ps into the TCK period, edge after it and done:%s", name, phase, seen);
+
+        wait_cycles(100);
+        reg_wait(BIST_CTRL_ADDR, bist_ctrl_done, 32'h7, 6000, waited);
+        if (bist_runs_seen != runs + 1) fail($sformatf("%0d BIST runs seen for one APB start", bist_runs_seen - runs));
+        check_bist_registers();
+      end
+
+      $display("bist_window: %0d MBIST_CTRL and %0d MBIST_RES captures saw done 1 after the fall of req_ready", control_seen, result_seen);
+      if (control_seen == 0) fail("no MBIST_CTRL capture saw done 1 after the fall of req_ready");
+      if (result_seen == 0) fail("no MBIST_RES capture was taken with done 1 after the fall of req_ready");
+    endtask
+
     // RUN: REGISTERS
     static task automatic run_registers();
       int first;
@@ -2894,6 +3079,7 @@ module lfe_tb;
         "after_reset": runs::run_after_reset();
         "bist": runs::run_bist();
         "tck_stopped": runs::run_tck_stopped();
+        "bist_window": runs::run_bist_window();
         "registers": runs::run_registers();
         default: fail($sformatf("no run named %s", names[i]));
       endcase
