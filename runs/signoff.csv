@@ -1,7 +1,7 @@
 name,figure,value
 lfe_bank,bench_cycles,3968
 lfe_bank,bench_lookups_per_cycle,2
-lfe_bank,bench_tap_bist_cycles,9504
+lfe_bank,bench_tap_bist_cycles,9494
 lfe_bank,bench_window_end_ns,9678
 lfe_bank,bench_window_start_ns,5710
 lfe_bank,cell_area_um2,2299.66
