@@ -11,13 +11,14 @@ estimate_parasitics -placement
 # of the tree builder up to 300 ps apart. Every branch is delayed to the
 # arrival that 95% of the registers reach, one buffer a round, so that a
 # few deep gated branches do not set the insertion delay of the whole top.
-# The gates of one leaf net share their delay buffers: in top_route_3 one
-# chain for each gate put 370 delay buffers beside the directory's gates,
-# where the detailed router left 907 of its 909 violations.
+# Gates on one leaf net and in one 10 um square share their delay
+# buffers. In top_route_3 one chain for each gate put 370 delay buffers
+# beside the directory's gates, where the detailed router left 907 of its
+# 909 violations.
 source [file join [file dirname [info script]] .. common clock_balance.tcl]
 source [file join [file dirname [info script]] clock_level.tcl]
 set ::clock_leaf_pattern clk_*_leaf
-balance_clock_branches clk 20 0.95 clock_delay 1
+balance_clock_branches clk 20 0.95 clock_delay 10
 
 # BALANCE TO THE BANKS
 level_to_banks post_cts clock_level

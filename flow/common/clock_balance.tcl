@@ -4,7 +4,7 @@
 # (below one leaf of a hand-placed trunk, where ::clock_leaf_pattern names
 # the leaf buffers). Each branch whose mean arrival is early is delayed by a
 # buffer at its roots, one buffer a round, until all come within 10 ps of
-# the target. With share set, branches whose roots lie on one net share
+# the target. With share_um set, neighbouring branches on one net share
 # the buffer.
 
 # EDITS
@@ -183,7 +183,7 @@ proc branch_means {block port} {
 # registers' branches reach. A buffer adds about 20 ps, so a branch less
 # than 10 ps early is left alone, because chasing a moving target only
 # raises the insertion delay.
-proc balance_clock_branches {port rounds quantile {prefix clock_delay} {share 0}} {
+proc balance_clock_branches {port rounds quantile {prefix clock_delay} {share_um 0}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm $port] getNet]
@@ -215,9 +215,11 @@ proc balance_clock_branches {port rounds quantile {prefix clock_delay} {share 0}
     set inserted 0
     set late 0
     clock_edit_begin
-    # With share set, early branches whose roots are all on one net share
-    # one buffer, which takes all their roots, so that the gates of one leaf
-    # net get one delay chain between them and not one each.
+    # With share_um set, early branches whose roots all lie on one net and
+    # in one square of that size share one buffer, which takes all their
+    # roots, so that neighbouring gates get one delay chain between them and
+    # not one each. Sharing over a whole leaf net put one buffer on wires of
+    # up to 200 um, whose delay at global route was far from the estimate.
     array unset group_pins
     array unset group_early
     set order {}
@@ -229,12 +231,20 @@ proc balance_clock_branches {port rounds quantile {prefix clock_delay} {share 0}
       if {$early < 10 || ![info exists roots($branch)]} {
         continue
       }
-      set nets {}
-      foreach iterm $roots($branch) {
-        lappend nets [[$iterm getNet] getName]
+      set key "branch:$branch"
+      if {$share_um > 0} {
+        set places {}
+        foreach iterm $roots($branch) {
+          lassign [$iterm getAvgXY] - x y
+          set column [expr {int($x / ($share_um * $micron))}]
+          set row [expr {int($y / ($share_um * $micron))}]
+          lappend places "[[$iterm getNet] getName]@$column,$row"
+        }
+        set places [lsort -unique $places]
+        if {[llength $places] == 1} {
+          set key "net:[lindex $places 0]"
+        }
       }
-      set nets [lsort -unique $nets]
-      set key [expr {$share && [llength $nets] == 1 ? "net:[lindex $nets 0]" : "branch:$branch"}]
       if {![info exists group_pins($key)]} {
         lappend order $key
       }
@@ -248,7 +258,7 @@ proc balance_clock_branches {port rounds quantile {prefix clock_delay} {share 0}
       set pins [clock_pins $group_pins($key)]
       # A shared buffer stands at the middle of its loads, any other at its
       # first root.
-      set located [expr {$share ? $group_pins($key) : [lrange $group_pins($key) 0 0]}]
+      set located [expr {$share_um > 0 ? $group_pins($key) : [lrange $group_pins($key) 0 0]}]
       set sum_x 0.0
       set sum_y 0.0
       foreach iterm $located {
