@@ -53,12 +53,19 @@ proc level_to_banks {stage prefix} {
     error "$stage: no leaf buffers of the clock trunk"
   }
   set delays 0
+  set last_early 0.0
   for {set round 0} {$round < 12} {incr round} {
     lassign [clock_means] top_mean bank_mean count
     set early [expr {$bank_mean - $top_mean}]
     puts [format "%s: round %d, %d top registers at %.1f ps, bank flops at %.1f ps" \
       $stage $round $count $top_mean $bank_mean]
     if {abs($early) < 10.0} break
+    # A buffer moves a side by 17 to 28 ps, more than twice the tolerance, so
+    # the rounds stop where the early side changes within 20 ps. In the
+    # global route stage of e218f5b they went on to twelve rounds, and both
+    # sides gained 50 ps.
+    if {$early * $last_early < 0 && abs($early) < 20.0} break
+    set last_early $early
     set cell [expr {abs($early) > 30 ? "BUFx6f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
     if {$early > 0} {
       set pins [lmap leaf $leaves {string cat $leaf /A}]
