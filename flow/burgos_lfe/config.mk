@@ -37,7 +37,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/lfe_bank_fast.lib
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# FSM extraction is off, so that every state register keeps the encoding and
+# the name it has in the RTL. The one-hot recoding of the engine and
+# rebalancer states left their registers without partners in the rtl check.
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
 
 # FLOORPLAN
