@@ -43,3 +43,8 @@ burgos_lfe,top_route_3,e56bbb8,drt,-14.7,-56.8,-86.9,28,909,,67447,route stage o
 burgos_lfe,top_grt_2,8a1336d,grt,,,,38,,,,probe on a copy of top_route_3: delay buffers halfway to their net's driver; box unchanged (370 buffers) and balance target 837.4 ps; not taken
 burgos_lfe,top_signoff_1,8a1336d,signoff,-145.5,-10050,-112.4,,909,,67447,SIGNOFF FAIL on top_route_3: routing drc lvs macros crossings electrical slack clocks structure rtl levels record; flat timing runs after a13f8b2; scan and BIST pass on the final netlists
 lfe_bank,bank_signoff_6,5625e3b,signoff,5.8,0,9.8,0,0,2300,15998,SIGNOFF PASS on bank_route_4 with the bench that adds free_race (13 min at -j 8); same figures
+burgos_lfe,bench_bist_fix,15124f7,bench,,,,,,,,top bench 17 of 17 with the BIST controller that clears the pass flag and results at the start after an 80-cycle drain; TAP sequence 9494 clk cycles
+burgos_lfe,bist_window,2f02102,bench,,,,,,,,new run bist_window passes (8 captures with done high inside the window); with the controller of e78f669 it fails with 4 errors (MBIST_RES reads zero at TCK edge 1 or 2 after req_ready falls where MBIST_CTRL reads done 1)
+lfe_bank,bank_signoff_7,2f02102,signoff,5.8,0,9.8,0,0,2300,15998,SIGNOFF PASS on bank_route_4 with the bench that adds bist_window (-j 4 --record)
+burgos_lfe,rtl_nofsm,d1f25c2,synth,,,,,,,,rtl check alone on the synthesised top: with FSM extraction FAIL (1329 of 9453 next states differ; one-hot recoding of six state machines); with -nofsm PASS (9894 of 9904 proved and 10 on 64 random runs of 20000 cycles; 6032 of 6032 macro inputs)
+burgos_lfe,top_grt_3,e218f5b,grt,-52.3,-9396.6,-295.1,0,,,,delay buffers shared over whole leaf nets (292 at CTS against 1394): 0 overflow but registers 200 ps later at global route than at CTS; 74 late branches; leveling chased for 12 rounds; hold repair started at -295 ps and TNS -190906 ps; stopped
