@@ -49,6 +49,73 @@ proc trunk_segment {name from to input} {
   return $net
 }
 
+# GATE CLONES
+# A clock gate whose registers stand under several bank columns, such as the
+# spine's write bus and result registers, gets one clone for each further
+# column with at least 16 of them. Each clone takes the same enable and is
+# placed at the middle of its registers. With one gate the
+# tree builder ran a single tree 400 um along the spine, whose far leaves
+# came 400 ps late at global route (hold -406 ps on u_spine_ctl.wr_addr).
+set clone_min_sinks 16
+set column_x {}
+foreach bank [lrange [top_banks] 0 3] {
+  set box [[lindex $bank 1] getBBox]
+  lappend column_x [expr {([dbu_um [$box xMin]] + [dbu_um [$box xMax]]) / 2.0}]
+}
+proc nearest_column {x column_x} {
+  set best 0
+  for {set column 1} {$column < [llength $column_x]} {incr column} {
+    if {abs([lindex $column_x $column] - $x) < abs([lindex $column_x $best] - $x)} {
+      set best $column
+    }
+  }
+  return $best
+}
+set clones 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set groups [dict create]
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    dict lappend groups [nearest_column [dbu_um $x] $column_x] $iterm
+  }
+  lassign [$gate getLocation] gate_x
+  set home [nearest_column [dbu_um $gate_x] $column_x]
+  dict for {column sinks} $groups {
+    if {$column == $home || [llength $sinks] < $clone_min_sinks} continue
+    set name "[$gate getName]_column$column"
+    set clone [odb::dbInst_create $block $master $name]
+    foreach pin {CLK ENA SE} {
+      set input [[$gate findITerm $pin] getNet]
+      if {$input ne "NULL"} {
+        [$clone findITerm $pin] connect $input
+      }
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_column$column"]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] - x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $clone setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+    $clone setPlacementStatus PLACED
+    puts [format "clock gate %s: clone %s for %d registers under column %d" [$gate getName] $name [llength $sinks] $column]
+    incr clones
+  }
+}
+global_connect
+puts "clock gates: $clones clones"
+
 # SINKS
 # Every clock pin on the port's net, bank pins apart. Clock gates and lockup
 # latches count with the flops.

@@ -6,6 +6,41 @@ set micron [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLONED CLOCK GATES
+# The tree builder can clone a clock gate whose registers lie far apart, and
+# then leaves the clone's clock pin unconnected. The clone takes its clock
+# from the nearest leaf net of the trunk's column trees, and the balance
+# below delays it like any other branch.
+set column_leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_column*_leaf_net [$inst getName]]} continue
+  lappend column_leaves [list [$inst findITerm Y] [[$inst findITerm Y] getNet]]
+}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {[$clock_pin getNet] ne "NULL"} continue
+  lassign [$clock_pin getAvgXY] - x y
+  set nearest ""
+  set best 1e30
+  foreach leaf $column_leaves {
+    lassign $leaf driver net
+    lassign [$driver getAvgXY] - dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $net
+    }
+  }
+  if {$nearest eq ""} {
+    error "post_cts: no leaf net for the clock pin of [$inst getName]"
+  }
+  $clock_pin connect $nearest
+  puts [format "post_cts: %s takes its clock from %s, %.1f um away" [$inst getName] [$nearest getName] [expr {$best / $micron}]]
+}
+global_connect
+estimate_parasitics -placement
+
 # BRANCH BALANCE
 # The leaf trees below the trunk and the gated branches below them come out
 # of the tree builder up to 300 ps apart. Every branch is delayed to the
