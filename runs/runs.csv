@@ -48,3 +48,4 @@ burgos_lfe,bist_window,2f02102,bench,,,,,,,,new run bist_window passes (8 captur
 lfe_bank,bank_signoff_7,2f02102,signoff,5.8,0,9.8,0,0,2300,15998,SIGNOFF PASS on bank_route_4 with the bench that adds bist_window (-j 4 --record)
 burgos_lfe,rtl_nofsm,d1f25c2,synth,,,,,,,,rtl check alone on the synthesised top: with FSM extraction FAIL (1329 of 9453 next states differ; one-hot recoding of six state machines); with -nofsm PASS (9894 of 9904 proved and 10 on 64 random runs of 20000 cycles; 6032 of 6032 macro inputs)
 burgos_lfe,top_grt_3,e218f5b,grt,-52.3,-9396.6,-295.1,0,,,,delay buffers shared over whole leaf nets (292 at CTS against 1394): 0 overflow but registers 200 ps later at global route than at CTS; 74 late branches; leveling chased for 12 rounds; hold repair started at -295 ps and TNS -190906 ps; stopped
+burgos_lfe,test_top_s2,2c42363,bench,,,,,,,,bench 17 of 17; coverage 96.8% lines and 93.1% branches; mutants 29 of 30 and 18 of 20 with the BIST controller of 15124f7 and the bench that adds bist_window
