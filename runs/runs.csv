@@ -49,3 +49,6 @@ lfe_bank,bank_signoff_7,2f02102,signoff,5.8,0,9.8,0,0,2300,15998,SIGNOFF PASS on
 burgos_lfe,rtl_nofsm,d1f25c2,synth,,,,,,,,rtl check alone on the synthesised top: with FSM extraction FAIL (1329 of 9453 next states differ; one-hot recoding of six state machines); with -nofsm PASS (9894 of 9904 proved and 10 on 64 random runs of 20000 cycles; 6032 of 6032 macro inputs)
 burgos_lfe,top_grt_3,e218f5b,grt,-52.3,-9396.6,-295.1,0,,,,delay buffers shared over whole leaf nets (292 at CTS against 1394): 0 overflow but registers 200 ps later at global route than at CTS; 74 late branches; leveling chased for 12 rounds; hold repair started at -295 ps and TNS -190906 ps; stopped
 burgos_lfe,test_top_s2,2c42363,bench,,,,,,,,bench 17 of 17; coverage 96.8% lines and 93.1% branches; mutants 29 of 30 and 18 of 20 with the BIST controller of 15124f7 and the bench that adds bist_window
+burgos_lfe,top_grt_4,42f6048,grt,-49.6,-8709.3,-406.8,0,,,,delay buffers shared only inside a 10 um square (609 at CTS) and levelling that stops on a change of side; the spine's write gate ran one tree of 400 um with its far leaves 400 ps late; hold repair started at -406.8 ps on u_spine_ctl.wr_addr; stopped
+burgos_lfe,top_cts_5,2c42363,cts,,,5.0,,,,,-nofsm top (d1f25c2) with 11 clock gate clones per bank column and the tree builder's own clone connected; target 578.5 ps; 309 balance and 16 level buffers; 5469 hold buffers
+burgos_lfe,top_grt_5,2c42363,grt,5.3,0,4.6,55,,,,global route stage on top_cts_5: 55 overflow after 15 rounds; balance target 699.2 ps; 32 level buffers; setup and hold met in the flow mode with 1853 hold buffers
