@@ -546,8 +546,13 @@ between bank columns 1 and 2 to the middle of the spine, and runs as a trunk
 along the spine with a tap for each column of banks. Every bank has the same
 internal tree. The banks' clock pins hang on the column taps. Below each tap
 a leaf buffer feeds the tree of the top's registers that stand nearest to
-that tap, with the gated branches below it. After the tree is built, every
-branch is delayed at its root to the arrival of the latest branches, and
+that tap, with the gated branches below it. A clock gate whose registers
+stand under several columns (the spine's write and result registers, the
+hash and directory data) gets a clone for each further column with at least
+16 of them, placed among them, so that no gated tree runs along the spine.
+After the tree is built, every branch is delayed at its root to the arrival
+of the latest branches, neighbouring gates of one leaf net sharing their
+delay buffers, and
 then either the leaf trees or the banks' clock pins are delayed until the
 top's registers and the banks' flops (clock pin plus the bank's insertion
 delay) are clocked within 10 ps of each other. Routed, the clock pins arrive
