@@ -74,10 +74,13 @@ top-grt-steps:
 
 # Detailed routing of the top runs on 12 threads. The thread count is fixed,
 # since the router's result changes with it. The router is bounded
-# (config.mk), and up to TOP_ROUTE_CLEAN_ROUNDS clean-up rounds route the
-# nets left in violation again before the flow's fill step.
+# (config.mk), and up to TOP_ROUTE_CLEAN_ROUNDS clean-up rounds can route
+# the nets left in violation again before the flow's fill step. The top
+# runs none: on the top a round restarts the router's first iteration over
+# the whole die, which went from 909 to 28,552 violations in top_route_3 and
+# from 90 to 13,188 in top_route_4 before it was stopped.
 TOP_ROUTE_CORES = 12
-TOP_ROUTE_CLEAN_ROUNDS = 4
+TOP_ROUTE_CLEAN_ROUNDS = 0
 top-route: top-grt
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_2_route.odb
 	flow/common/route_clean.sh $(TOP_RESULTS) $(TOP_WORK)/reports $(TOP_ROUTE_CLEAN_ROUNDS) \
