@@ -15,15 +15,21 @@ if {$mode ni {flow func shift capture bist}} {
 
 # CLOCKS
 # In shift mode clk and pclk are one 100 MHz tester clock, applied in phase
-# at both pins (rising edge at 0 ps, falling at 5000 ps), so the two are
-# timed as one synchronous pair and the scan links between them are checked.
+# at both pins, so the two are timed as one synchronous pair and the scan
+# links between them are checked. The tester clock is high for 3 ns only,
+# because every chain ends on a lockup latch that opens at the falling edge,
+# and scan_out must be valid within half the period.
 if {$mode eq "shift"} {
   set clk_period 10000.0
+  set clk_fall 3000.0
+  set pclk_fall 3000.0
 } else {
   set clk_period 1000.0
+  set clk_fall 500.0
+  set pclk_fall 5000.0
 }
-create_clock -name clk -period $clk_period -waveform [list 0 [expr {$clk_period / 2}]] [get_ports clk]
-create_clock -name pclk -period 10000.0 -waveform {0 5000} [get_ports pclk]
+create_clock -name clk -period $clk_period -waveform [list 0 $clk_fall] [get_ports clk]
+create_clock -name pclk -period 10000.0 -waveform [list 0 $pclk_fall] [get_ports pclk]
 create_clock -name tck -period 20000.0 -waveform {0 10000} [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -161,14 +167,7 @@ set_output_delay {*}$outside_tck -clock_fall -min 0 [get_ports tdo]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set_input_delay {*}$outside_clk -max $clk_half $test_inputs
 set_input_delay {*}$outside_clk -min 0 $test_inputs
-# In shift mode each scan_out bit comes from a lockup latch that opens at the
-# falling edge, and the tester strobes it 1 ns before the next rising edge.
-if {$mode eq "shift"} {
-  set scan_out_budget 1000.0
-} else {
-  set scan_out_budget $clk_half
-}
-set_output_delay {*}$outside_clk -max $scan_out_budget [get_ports scan_out*]
+set_output_delay {*}$outside_clk -max $clk_half [get_ports scan_out*]
 set_output_delay {*}$outside_clk -min 0 [get_ports scan_out*]
 
 # RESETS

@@ -48,9 +48,11 @@ bist      1.0 GHz                   100 MHz     1             0
 
 In shift mode one 100 MHz tester clock is applied at ``clk`` and ``pclk`` in
 phase, so the chains that pass between the two clock trees shift as one
-synchronous design. The tester drives ``scan_in`` after the falling edge and
-strobes ``scan_out`` 1 ns before the next rising edge, because the lockup
-latch at each ``scan_out`` bit follows its chain while the clock is low.
+synchronous design. The clock is high for the first 3 ns of each 10 ns
+period. The tester drives ``scan_in`` after the middle of the period and
+strobes ``scan_out`` at the middle of the period. The lockup latch at each
+``scan_out`` bit follows its chain while the clock is low, so the short high
+phase gives it 2 ns to reach the pin.
 
 In capture mode ``clk`` pulses at 1.0 GHz. In ``bist`` mode the tester runs
 the memory BIST through the TAP with ``clk`` at speed.
@@ -86,8 +88,8 @@ into T strips of equal count from west to east by their placement. Within a
 strip the ``clk`` flops and the ``pclk`` flops are ordered as two groups, and
 a lockup latch stands where the chain passes from one clock tree to the
 other. Every top chain also ends in a lockup latch. The latch is open while
-its clock is low, so the next element gets half a tester cycle of hold
-margin.
+its clock is low, so the next element gets the 3 ns high phase of the tester
+clock as hold margin.
 
 Every ``scan_out`` bit passes an AND gate with ``scan_en``. The output is low
 outside shift, because the latch at the end of a chain changes after the
