@@ -52,3 +52,4 @@ burgos_lfe,test_top_s2,2c42363,bench,,,,,,,,bench 17 of 17; coverage 96.8% lines
 burgos_lfe,top_grt_4,42f6048,grt,-49.6,-8709.3,-406.8,0,,,,delay buffers shared only inside a 10 um square (609 at CTS) and levelling that stops on a change of side; the spine's write gate ran one tree of 400 um with its far leaves 400 ps late; hold repair started at -406.8 ps on u_spine_ctl.wr_addr; stopped
 burgos_lfe,top_cts_5,2c42363,cts,,,5.0,,,,,-nofsm top (d1f25c2) with 11 clock gate clones per bank column and the tree builder's own clone connected; target 578.5 ps; 309 balance and 16 level buffers; 5469 hold buffers
 burgos_lfe,top_grt_5,2c42363,grt,5.3,0,4.6,55,,,,global route stage on top_cts_5: 55 overflow after 15 rounds; balance target 699.2 ps; 32 level buffers; setup and hold met in the flow mode with 1853 hold buffers
+burgos_lfe,top_route_4,efef265,drt,5.3,0,4.6,55,90,,,route stage of top_grt_5; router bounded at iteration 11 (68 min on 12 threads); 90 violations, 88 in the box of the directory's clock gates; clean-up round stopped at 13188; finish and GDS

@@ -98,3 +98,38 @@ hold buffers, GRT          1,210         (1)          (1)          1,853
 ========================== ============= ============ ============ =============
 
 (1) at the start of the hold repair; the run was stopped during it.
+
+Detailed route
+--------------
+
+The router ran on 12 threads and stopped after its twelfth iteration, in
+68 minutes (115 in top_route_3)::
+
+  [INFO DRT-0199]   Number of violations = 47606.   (iteration 0)
+  [INFO DRT-0199]   Number of violations = 1767.    (iteration 3)
+  [INFO DRT-0199]   Number of violations = 179.     (iteration 9)
+  [INFO DRT-0199]   Number of violations = 90.      (iteration 11)
+
+Of the 90 violations (39 end-of-line keep-outs, 22 shorts, 12 metal
+spacing, 9 end-of-line spacing, 8 cut spacing; 45 on M2 and 25 on M4), 88
+lie in x = 260 to 282 um, y = 100 to 140 um, the box of the directory's clock
+gates where top_route_3 left 907. The peak cell density of a 10 um square
+there fell from 0.69 to 0.58, and the delay buffers in it from 162 to 38.
+One violation is on M2 at a pin of ``u_bank[0]`` and one at x = 280 um.
+
+The clean-up round that followed took 1,825 nets (those in violation and
+those within 1 um) and restarted the router's first iteration over the die.
+It stood at 13,188 violations after eight minutes and was stopped; the top
+now runs no clean-up rounds (top.mk), and the router's result went to the
+fill step and the finish. The flow's IR analysis of the finish gives 1.71%
+on VDD and 1.73% on VSS at SS.
+
+========================== ============= =============
+figure                     top_route_3   top_route_4
+========================== ============= =============
+violations, iteration 0    58,308        47,606
+violations, iteration 11   909           90
+router time, 12 threads    115 min       68 min
+========================== ============= =============
+
+.. image:: top_route_4.png
