@@ -13,18 +13,20 @@ IEEE 1149.1 TAP and full scan.
 
 ![The routed bank lfe_bank, run bank_route_3](runs/lfe_bank_route_3.png)
 
-![The routed top burgos_lfe, run top_route_3](runs/top_route_3.png)
+![The routed top burgos_lfe, run top_route_4](runs/top_route_4.png)
 
 The design is **not signed off**. The bank is routed and signed off
 (SIGNOFF PASS on bank_route_3 and again on its rebuild bank_route_4, runs
-bank_signoff_4, bank_signoff_5 and, with the current bench,
-bank_signoff_6). The top is routed to a GDS with 909
-route violations left in one box of the spine (top_route_3), and its
-first whole sign-off run (top_signoff_1) fails on routing, LVS, the bank
-abstract, one clock-domain crossing, slew, clock skew, slack and the rtl
-comparison, DRC in the same box of the spine, and on two items of its
-own run (levels, record), each listed in `signoff/pending`. The figures below come from the commits that
-`runs/runs.csv` gives for each run, up to 1c2d761.
+bank_signoff_4 to bank_signoff_7, the last with the current bench). The top
+was rebuilt as top_route_4, with synthesis that keeps the RTL's state
+encoding, clock gates cloned per bank column and the changed BIST
+controller. It meets setup and hold in the flow's mode at global route, and
+the detailed router leaves 90 violations, 88 of them in one box of the
+spine. Its whole sign-off run (top_signoff_2) had not ended at this commit,
+so the top's figures below that name top_signoff_1 come from the earlier
+layout top_route_3. Every open item is listed in `signoff/pending`. The
+figures come from the commits that `runs/runs.csv` gives for each run, up to
+77a55cd.
 
 ## Targets and results
 
@@ -49,11 +51,11 @@ free_race_mutants the same run with the bench that adds `free_race`.
 | SLVT | at most 25% of cells | 2.8% of all cells (bank 0%) | top_route_3 |
 | clock skew | at most 100 ps | bank 134 ps at SS with its SRAM pins (fails); flat 396 ps at SS (fails) | bank_route_4, top_route_3 |
 | static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top within its 2.0% (sign-off ir check) | bank_route_3, top_signoff_1 |
-| routing | DRC-clean GDS | bank clean; top 909 violations in one box of the spine | bank_route_4, top_route_3 |
+| routing | DRC-clean GDS | bank clean; top 90 router violations, 88 in one box of the spine | bank_route_4, top_route_4 |
 | memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles on the final netlists, stuck SRAMs found | top_route_3 |
 | scan shift | every chain | 106 chains shift through on the final netlists | top_route_3 |
-| mutants | 85% and 70% | top 29 of 30, 18 of 20; bank 30 of 30, 20 of 20 | free_race_mutants, bank_route_3 |
-| coverage | 90% lines and branches | top 96.8% and 93.2%; bank 100% and 100% | free_race_mutants, bank_route_3 |
+| mutants | 85% and 70% | top 29 of 30, 18 of 20; bank 30 of 30, 20 of 20 | test_top_s2, bank_route_3 |
+| coverage | 90% lines and branches | top 96.8% and 93.1%; bank 100% and 100% | test_top_s2, bank_route_3 |
 
 ## What is closed and what is open
 
@@ -81,12 +83,13 @@ Closed:
   by the router (north-pin nets forced through them), and a routed clock
   5 to 235 ps later than the tree step's estimate. Fifteen rounds leave 28
   overflow on the rebuilt top (top_route_3).
-- Top detailed route: bounded at the router's twelfth iteration, with
-  clean-up rounds that route the nets left in violation again
-  (`flow/common/route_clean.sh`), and the band between a bank's
-  obstructions and its north edge blocked (top_route_3). The finish, the
-  GDS and a whole sign-off run followed (top_signoff_1), with the scan,
-  BIST, flat timing and targets scripts on the same folders.
+- Top detailed route: bounded at the router's twelfth iteration, with the
+  band between a bank's obstructions and its north edge blocked
+  (top_route_3, top_route_4). Clean-up rounds that route the nets left in
+  violation again are written (`flow/common/route_clean.sh`), and the top
+  runs none. On top_route_3 the finish, the GDS and a whole sign-off run
+  followed (top_signoff_1), with the scan, BIST, flat timing and targets
+  scripts on the same folders.
 - Project checks: flat timing (`make check-flat`), scan shift, BIST,
   four-state and targets scripts. The scan shift and flat timing scripts
   were seen to fail on a bad input, and the targets script fails on the
@@ -97,41 +100,42 @@ Closed:
   stuck-bit SRAM model plants faults in two SRAMs of the named bank.
 - Bench run `free_race`, which catches the rebalancer's `free_exists`
   mutant (free_race_mutants); the three survivors left are equivalent.
+- The BIST results crossing into the TAP (15124f7, a change after freeze
+  with the crossings report as its reason): the controller drains for 80
+  cycles and clears the pass flags and results only at the start. Bench run
+  `bist_window` passes on it and fails on the controller of e78f669
+  (bist_window, test_top_s2).
+- The top's synthesis keeps the RTL's state encoding (`-nofsm`), with which
+  the rtl check passes on the synthesised top (rtl_nofsm).
+- The top's clock structure (top_route_4): die-wide clock gates cloned per
+  bank column, the tree builder's own clones connected, delay buffers
+  shared by neighbouring gates, and a levelling to the banks that stops
+  where it would chase. Balance target 699 ps at global route (794 ps in
+  top_route_3), hold buffers 5,469 at the tree stage (10,135), and setup
+  +5.3 ps and hold +4.6 ps in the flow's mode after the global route
+  stage's repair.
+- Shift-mode constraints: `trst_n` held high by the tester, and a 3 ns high
+  phase of the tester clock so that the lockup latches at the chain ends
+  meet the scan_out budget of half the period.
 
 Open (each in `signoff/pending` with its figure):
 
-- The top's route violations: 909 after the router's twelfth iteration,
-  all but two in x = 260 to 280 um, y = 110 to 140 um, where the clock
-  gates of the directory's copies stand together and the branch balance
-  stacks 370 delay buffers beside them (cell density 0.43 against the
-  placer's 0.30). A clean-up round on the 2,996 nets of that box went to
-  28,552 violations in its first iteration and was stopped. Moving the
-  delay buffers up their wires changed nothing (top_grt_2). The next pass
-  pads the clock gates at placement. The routing, LVS and DRC checks of
-  the sign-off run fail on this box.
-- The top's sign-off run (top_signoff_1): setup -145.5 ps in functional
-  mode at SS, about 150 ps of it the 5% derate over an 800 ps insertion
-  delay; hold -112.4 ps on scan links into the spine controller's result
-  branch, a late branch on a long clock wire with 543 ps of slew and 168 ps
-  of port skew; the shift mode's budget for `trst_n` (-9.3 ns) and for the
-  bank scan outputs (-0.55 ns); the bank abstract that the top was built
-  from, which is the tree-stage one. The flow's mode now leaves `scan_in`
-  setup untimed so that hold repair gets past the scan ports (not yet run).
-  The ECO stage has not been run on the top.
-- A clock-domain crossing fault in functional mode: a BIST run started
-  from APB clears the results while the TAP's done level still reads
-  high, so a TAP capture in that window can read changing results. The
-  fix is to `lfe_bist_ctrl` (clear the pass bits and results four `tck`
-  periods after `bist_done`) and needs an RTL change after freeze, with
-  this sign-off report as its reason.
-- Scan wiring over 3%: the bank alone at 3.05%, and with the top 3.17%,
-  mostly the links from the north-edge scan pins across the north banks.
+- The top's whole sign-off run on top_route_4 (top_signoff_2) had not
+  ended at this commit. The pending list still gives the figures of
+  top_signoff_1 on top_route_3.
+- The top's route violations: 90 after the router's twelfth iteration
+  (top_route_4), 88 of them in x = 260 to 282 um, y = 100 to 140 um, where
+  the directory's clock gates stand. They include 22 shorts. The top runs
+  no clean-up rounds, which restarted the router over the whole die.
+- Timing of the top in the sign-off modes, and the ECO stage on the top,
+  which has not yet been judged by a sign-off run.
+- Scan wiring over 3%: the bank alone at 3.05%, and with the top 3.17% on
+  top_route_3, mostly the links from the north-edge scan pins across the
+  north banks.
 - The bank's clock skew of 134 ps at SS against 100 ps, between its SRAM
   clock pins at 141 ps and flops up to 275 ps (targets script).
-- The rtl check of the top: 1,320 registers' next states differ from the
-  RTL, with 410 netlist registers whose names synthesis did not keep, so
-  the comparison cannot pair them; equivalence with the synthesised
-  netlist passes.
+- The bank's own shift mode is still timed with a 50% duty cycle, where the
+  top now times the tester clock's 3 ns high phase.
 
 ## Building and testing
 
@@ -152,6 +156,6 @@ through its routed ECO and timing views, then the top), runs
 `signoff run` at each level and then the project's own checks
 (`make checks`: four-state, final-netlist BIST, scan shift, targets and flat
 timing). Other targets: `make model`, `make bank-eco`, `make bank-views`,
-`make top-place`, `make top-congestion`, `make top-grt`, `make top-grt-probe`, `make top-picture`, `make check-flat`, `make check-bad-inputs`, and `make top-eco` (the ECO stage of the top on its extracted routed database, written and not yet run). `build/` may be
+`make top-place`, `make top-congestion`, `make top-grt`, `make top-grt-probe`, `make top-picture`, `make check-flat`, `make check-bad-inputs`, and `make top-eco` (the ECO stage of the top on its extracted routed database). `build/` may be
 a link to a cache folder; everything in it is rebuilt from the committed
 files.
