@@ -302,6 +302,7 @@ module bist_tb;
   // APB RUN
   task automatic apb_run();
     logic [31:0] data;
+    logic [31:0] pass_bits;
     int polls;
     int start_cycle;
 
@@ -311,8 +312,15 @@ module bist_tb;
     do begin
       apb_access(1'b0, BIST_CTRL_ADDR, 32'd0, data);
       polls++;
+      // BIST_PASS counts as read while busy only when BIST_CTRL reads busy
+      // on both sides of it, because the run can end between two reads.
       if (data[1:0] == 2'b01) begin
-        apb_expect(BIST_PASS_ADDR, 32'd0, "BIST_PASS while busy");
+        apb_access(1'b0, BIST_PASS_ADDR, 32'd0, pass_bits);
+        apb_access(1'b0, BIST_CTRL_ADDR, 32'd0, data);
+        polls++;
+        if (data[1:0] == 2'b01 && pass_bits !== 32'd0) begin
+          fail($sformatf("BIST_PASS while busy: 0x%03h reads %h, expected 00000000", BIST_PASS_ADDR, pass_bits));
+        end
       end
     end while (data[1:0] !== 2'b10 && polls < APB_POLL_LIMIT);
     if (data[1:0] !== 2'b10) fail($sformatf("BIST_CTRL reads %h after %0d polls", data, polls));
