@@ -83,12 +83,16 @@ if {$mode eq "func"} {
 }
 
 # Scan shift: every flop takes scan_in, clock gates are held open and the
-# reset synchronisers pass their pins. The tester loads SCAN_CONFIG through
-# the TAP before the shift and then holds trst_n high with tck stopped, since
-# trst_n would clear SCAN_CONFIG, so trst_n is a constant of the mode.
+# reset synchronisers pass their pins. The tester holds rst_n and presetn
+# high while shifting. It loads SCAN_CONFIG through the TAP before the test
+# and then holds trst_n high in every test mode, since trst_n would clear
+# SCAN_CONFIG, so these pins are constants of their modes.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports {rst_n presetn}]
+}
+if {$mode in {shift capture bist}} {
   set_case_analysis 1 [get_ports trst_n]
 }
 

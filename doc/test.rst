@@ -172,8 +172,9 @@ service the tables are loaded again after it.
 From the TAP
 ~~~~~~~~~~~~
 
-The tester runs the following sequence with TCK at 50 MHz. Every scan starts
-and ends in Run-Test/Idle. An IR scan takes 10 TCK cycles and a DR scan of n
+The tester runs the following sequence with TCK at 50 MHz, with ``trst_n``
+held high, since the TAP is reset with ``tms``. Every scan starts and ends
+in Run-Test/Idle. An IR scan takes 10 TCK cycles and a DR scan of n
 bits takes n + 5.
 
 =================================================== ========== ============
