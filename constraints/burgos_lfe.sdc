@@ -197,6 +197,14 @@ if {$mode in {flow func}} {
   set_input_delay {*}$outside_tck -min 0 [get_ports trst_n]
 }
 
+# In test mode presetn also clears the clk side of the APB crossing through
+# its synchroniser's bypass. The tester changes it only with the clocks
+# stopped, at least one tester cycle ahead of the next pulse, so that path is
+# bounded by 10 ns and not by the crossing's clk period.
+if {$mode in {capture bist}} {
+  set_max_delay 10000 -from [get_ports presetn] -to [get_clocks clk]
+}
+
 # A reset also forces outputs low through gates. Each of
 # these paths is bounded by one clk period from pin to pin, so the bound adds
 # back the delays outside both ports.
