@@ -202,6 +202,7 @@ if {$mode in {flow func}} {
 # stopped, at least one tester cycle ahead of the next pulse, so that path is
 # bounded by 10 ns and not by the crossing's clk period.
 if {$mode in {capture bist}} {
+  # presetn into clk, changed with the clocks stopped
   set_max_delay 10000 -from [get_ports presetn] -to [get_clocks clk]
 }
 
