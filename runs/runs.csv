@@ -56,4 +56,4 @@ burgos_lfe,top_route_4,efef265,drt,5.3,0,4.6,55,90,,,route stage of top_grt_5; r
 burgos_lfe,top_eco_1,efef265,eco,5.2,0,5.0,,,,,ECO stage on a copy of top_route_4 (8 threads): setup from -71.2 to +5.2 ps and hold from -31.5 to +5.0 ps in the flow mode on the extracted top (171 buffers; 341 resized; 492 hold buffers); its route of 2211 nets was stopped by the out-of-memory killer while the sign-off DRC ran; not taken
 burgos_lfe,top_signoff_2,a8001ee,signoff,-71.2,-3667,-29.3,,90,8635,,SIGNOFF FAIL on top_route_4 with 19 passed; rtl crossings macros levels record fail only on their stale pending rows (removed); routing fails on 22 shorts; open: drc (13 markers) lvs (17 shorts) slack clocks electrical; recorded
 burgos_lfe,top_timing_4,3a98497,signoff,-71.2,-3667,-29.3,,,,,slack clocks electrical exceptions sdc alone on top_route_4 with trst_n rst_n presetn constants of the test modes and presetn into clk bounded by the tester cycle: shift passes but for scan_in hold; capture and bist fail on rst_n at speed (-0.63 ns at SS)
-burgos_lfe,top_checks_2,3a98497,checks,-138.6,,-28.7,,,,,SCAN PASS (106 chains of 277 to 291); BIST PASS after the check's race fix (TAP 9500 clk cycles; APB 2800); check-flat fails all eight (func SS -138.6 setup; -28.7 hold); check-targets 11 failures at the top (scan wiring 3.06%; flat skew 310 ps)
+burgos_lfe,top_checks_2,b5909ff,checks,-138.6,,-28.7,,,,,SCAN PASS (106 chains of 277 to 291); BIST PASS after the check's race fix (TAP 9500 clk cycles; APB 2800); check-flat with the constraints of a8001ee fails all eight (func SS -138.6 setup; -28.7 hold); check-targets with those of b5909ff has 11 failures at the top (scan wiring 3.06%; flat skew 310 ps)

@@ -7,6 +7,21 @@ violations, and on the banks of bank_route_4 (bank_signoff_7). It started at
 a8001ee, so it read the shift-mode constraints of that commit and the
 pending list from before the rows of the checks that now pass were removed.
 
+The run ended::
+
+  OPEN  drc          3 of 7 items passed, 5026 s
+        fail rule/M4.AUX.3: 4 of 'M4 may not bend' at (270.98, 114.22) in burgos_lfe, ...
+        note: the deck ran on 370 of the die's 1848 windows; --seed draws others
+  FAIL  levels       1 of 2 items passed, 0 s
+        fail pending/lfe_bank: nothing fails under the pending row burgos_lfe:levels:lfe_bank: remove the row
+  FAIL  record       0 of 1 items passed, 0 s
+        fail pending/run: nothing fails under the pending row burgos_lfe:record:run: remove the row
+  SIGNOFF FAIL burgos_lfe (not signed off): 19 passed; failed: rtl, crossings, macros, routing, levels, record; open: drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The 13 DRC markers (M4 bends and spacing, M5 spacing, V4 spacing) all lie
+in x = 264 to 272 um, y = 114 to 134 um. The DRC took 84 minutes against
+115 in top_signoff_1.
+
 Checks that pass, against top_signoff_1
 ---------------------------------------
 
@@ -25,8 +40,9 @@ Checks that pass, against top_signoff_1
     FAIL  macros       7 of 8 items passed, 391 s
           fail pending/lef/lfe_bank: nothing fails under the pending row burgos_lfe:macros:lef/lfe_bank: remove the row
 
-  In all three the only failing item is the pending row itself, which is
-  now removed.
+  In these three, and in levels and record, the only failing item is the
+  pending row itself, and those rows are removed. The routing check fails
+  on its 22 shorts, for which the pending list had no row; it now has one.
 - structure, with ``penable`` allowed as unread (fc3fee2).
 - lock, size, placement, design, grid, equiv, power, bench, coverage, ir,
   parasitics, corners, gatesim, constrained, exceptions, sdc and mutants, as
@@ -75,7 +91,7 @@ bypass, and its budget of half a 1 ns period leaves 0.5 ns for a net of
 =========================== ============================ ============================
 figure                      top_signoff_1 (top_route_3)  top_signoff_2 (top_route_4)
 =========================== ============================ ============================
-passed checks               18                           (see verdict)
+passed checks               18                           19
 func SS setup               -145.5 ps, 307 endpoints     -71.2 ps, 190 endpoints
 func FF hold                -112.4 ps, 135 endpoints     -29.3 ps, 155 endpoints
 slew over 320 ps at SS      208 pins, worst 543 ps       233 pins, worst 397 ps
