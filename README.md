@@ -22,11 +22,13 @@ was rebuilt as top_route_4, with synthesis that keeps the RTL's state
 encoding, clock gates cloned per bank column and the changed BIST
 controller. It meets setup and hold in the flow's mode at global route, and
 the detailed router leaves 90 violations, 88 of them in one box of the
-spine. Its whole sign-off run (top_signoff_2) had not ended at this commit,
-so the top's figures below that name top_signoff_1 come from the earlier
-layout top_route_3. Every open item is listed in `signoff/pending`. The
-figures come from the commits that `runs/runs.csv` gives for each run, up to
-77a55cd.
+spine. Its whole sign-off run (top_signoff_2) ended SIGNOFF FAIL with 19
+checks passing. rtl, crossings, macros, levels and record failed only on
+pending rows that their passing checks had made stale, and those rows are
+removed. Routing (22 shorts), DRC (13 markers), LVS (17 shorts), slack,
+clocks and electrical stay open, each listed in `signoff/pending`. The
+figures come from the commits that `runs/runs.csv` gives for each run, up
+to 3b24b4e.
 
 ## Targets and results
 
@@ -38,22 +40,22 @@ free_race_mutants the same run with the bench that adds `free_race`.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +5.8 ps (SS), hold +9.8 ps (FF), extracted | bank_route_3 |
-| clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted, func: setup -145.5 ps on 307 endpoints (SS), hold -112.4 ps (FF); shift mode -9.3 ns on the `trst_n` budget; flat over both levels func SS setup -216.3 ps | top_signoff_1 |
+| clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted, func: setup -71.2 ps on 190 endpoints (SS), hold -29.3 ps on scan inputs (FF); capture and bist: `rst_n` at speed -0.63 ns; shift passes but for the scan input hold; flat over both levels func SS setup -138.6 ps | top_signoff_2, top_timing_4 |
 | throughput | 2 lookups a cycle | 2.000 | bench `workload` |
 | latency | at most 14, equal from every bank | 12 from every bank | bench `workload` |
-| cells | about 177,000 | 195,431 routed (top 67,447 and 8 banks of 15,998); synthesis 44,408 top, 11,147 bank | top_route_3, bank_route_4 |
+| cells | about 177,000 | 189,434 routed (top 61,450 and 8 banks of 15,998, taps and fill apart); synthesis 44,361 top, 11,147 bank | top_route_4, bank_route_4 |
 | SRAMs | 32 | 32 (4 a bank, 8 banks) | |
 | bank utilization | 54% | 54.2% routed | bank_route_3 |
 | outline | near 2.5:1 | 654.4 x 271.8 um, 2.41 | top_place_10 |
 | channels | at most 12 um | widest 11.7 um (west edge) | top_cts_1 |
-| chains | at most 320 flops, within 5% | 106 chains of 278 to 291 flops (4.5%), every bank chain on a top chain | top_route_3 |
-| scan wiring | at most 3% of wire | bank 3.05% routed (fails); top with banks 3.17% routed (fails) | bank_route_4, top_route_3 |
-| SLVT | at most 25% of cells | 2.8% of all cells (bank 0%) | top_route_3 |
-| clock skew | at most 100 ps | bank 134 ps at SS with its SRAM pins (fails); flat 396 ps at SS (fails) | bank_route_4, top_route_3 |
-| static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top within its 2.0% (sign-off ir check) | bank_route_3, top_signoff_1 |
+| chains | at most 320 flops, within 5% | 106 chains of 277 to 291 flops (4.8%), every bank chain on a top chain | top_route_4 |
+| scan wiring | at most 3% of wire | bank 3.05% routed (fails); top with banks 3.06% routed (fails) | bank_route_4, top_route_4 |
+| SLVT | at most 25% of cells | 2.6% of all cells (bank 0%) | top_route_4 |
+| clock skew | at most 100 ps | bank 134 ps at SS with its SRAM pins (fails); flat 310 ps at SS (fails) | bank_route_4, top_route_4 |
+| static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top within its 2.0% (sign-off ir check) | bank_route_3, top_signoff_2 |
 | routing | DRC-clean GDS | bank clean; top 90 router violations, 88 in one box of the spine | bank_route_4, top_route_4 |
-| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles on the final netlists, stuck SRAMs found | top_route_3 |
-| scan shift | every chain | 106 chains shift through on the final netlists | top_route_3 |
+| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles on the final netlists, stuck SRAMs found | top_route_4 |
+| scan shift | every chain | 106 chains shift through on the final netlists | top_route_4 |
 | mutants | 85% and 70% | top 29 of 30, 18 of 20; bank 30 of 30, 20 of 20 | test_top_s2, bank_route_3 |
 | coverage | 90% lines and branches | top 96.8% and 93.1%; bank 100% and 100% | test_top_s2, bank_route_3 |
 
@@ -114,26 +116,43 @@ Closed:
   top_route_3), hold buffers 5,469 at the tree stage (10,135), and setup
   +5.3 ps and hold +4.6 ps in the flow's mode after the global route
   stage's repair.
-- Shift-mode constraints: `trst_n` held high by the tester, and a 3 ns high
-  phase of the tester clock so that the lockup latches at the chain ends
-  meet the scan_out budget of half the period.
+- Test-mode constraints: `rst_n`, `presetn` and `trst_n` held high in
+  shift, `trst_n` held high in capture and bist, `presetn` into `clk`
+  bounded by the tester cycle, and a 3 ns high phase of the tester clock so
+  that the lockup latches at the chain ends meet the scan_out budget of half
+  the period. With them the shift mode passes but for the scan input hold
+  (top_timing_4).
+- The top's rtl, crossings, macros, structure and levels checks, and the
+  19 checks that pass in top_signoff_2, among them equiv, gatesim, bench,
+  coverage, mutants, grid, power, IR, parasitics, corners, exceptions and
+  sdc.
 
 Open (each in `signoff/pending` with its figure):
 
-- The top's whole sign-off run on top_route_4 (top_signoff_2) had not
-  ended at this commit. The pending list still gives the figures of
-  top_signoff_1 on top_route_3.
 - The top's route violations: 90 after the router's twelfth iteration
   (top_route_4), 88 of them in x = 260 to 282 um, y = 100 to 140 um, where
-  the directory's clock gates stand. They include 22 shorts. The top runs
-  no clean-up rounds, which restarted the router over the whole die.
-- Timing of the top in the sign-off modes, and the ECO stage on the top,
-  which has not yet been judged by a sign-off run.
-- Scan wiring over 3%: the bank alone at 3.05%, and with the top 3.17% on
-  top_route_3, mostly the links from the north-edge scan pins across the
-  north banks.
+  the directory's clock gates stand. The routing (22 shorts), LVS (17
+  shorts) and DRC (13 markers) checks of top_signoff_2 fail on this box.
+  The top runs no clean-up rounds, which restarted the router over the
+  whole die.
+- Timing of the top (top_signoff_2, top_timing_4): func SS setup -71.2 ps
+  on 190 endpoints, hold -29.3 ps at FF on scan inputs fed from the
+  `scan_in` ports, `rst_n` at speed in the capture and bist modes (-0.63 ns
+  at SS through the synchronisers' test bypass), 233 pins over the 320 ps
+  slew limit at SS, port skew 66 ps on three registers and clock slew 172 ps
+  at TT on 58 pins.
+- The ECO stage on the top (top_eco_1) repaired setup to +5.2 ps and hold
+  to +5.0 ps in the flow's mode, but its route was stopped by the
+  out-of-memory killer while the sign-off DRC ran, so no layout with it has
+  been judged.
+- Flat timing over both levels fails in every mode (func SS setup
+  -138.6 ps), and the test modes of that run still used the constraints
+  from before b5909ff.
+- Scan wiring over 3%: the bank alone at 3.05%, and with the top 3.06%,
+  mostly the links from the north-edge scan pins across the north banks.
 - The bank's clock skew of 134 ps at SS against 100 ps, between its SRAM
-  clock pins at 141 ps and flops up to 275 ps (targets script).
+  clock pins at 141 ps and flops up to 275 ps, and 310 ps flat over both
+  levels (targets script).
 - The bank's own shift mode is still timed with a 50% duty cycle, where the
   top now times the tester clock's 3 ns high phase.
 
