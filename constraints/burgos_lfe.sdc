@@ -66,7 +66,15 @@ if {$mode eq "flow"} {
 # and no room for delay, and the hold repair stopped on it with every other
 # scan link behind it unrepaired (top_route_3), so its setup is false in the
 # flow as that of scan_en is.
-if {$mode eq "flow"} {
+# Func, capture and bist hold scan_en low by case analysis (below). Every
+# scan_in port drives only the scan input of the first element of its chain,
+# at the top or in a bank (scan_stitch.tcl), and scan_swap.tcl ties each
+# scan flop's SE to the scan_en net, with buffers only between them. The scan flop's next state is
+# (!D * !SE) + (!D * !SI) + (SE * !SI) in the kit's library, which is !D for
+# SE = 0, so no value on scan_in is captured in these modes, and their setup
+# check on these paths is false. The library's SI arc ignores SE, which
+# timed them at 1 GHz: -90.1 ps at SS in func and capture (top_signoff_3).
+if {$mode in {flow func capture bist}} {
   set_false_path -setup -from [get_ports scan_in*]
 }
 

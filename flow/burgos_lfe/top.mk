@@ -48,8 +48,22 @@ $(BANK_STUB)/lfe_bank.lef: rtl/lfe_bank.sv flow/burgos_lfe/bank_stub.tcl flow/lf
 	  tee -q -o $(BANK_STUB)/ports.txt portlist lfe_bank"
 	tclsh flow/burgos_lfe/bank_stub.tcl $(BANK_STUB)/ports.txt $(BANK_STUB) $(BANK_DIE_SIZE)
 
-$(addprefix top-,$(filter-out route,$(TOP_STAGES))): top-%: top-views
+$(addprefix top-,$(filter-out cts route,$(TOP_STAGES))): top-%: top-views
 	$(TOP_ORFS) $*
+
+# The clock tree stage runs the project's clock plan before the tree builder
+# and its own balance and port budgets after it (config.mk), so it is run
+# again when the content of the placed database or of these files changes.
+CTS_SCRIPTS = $(addprefix flow/burgos_lfe/,clock_plan.tcl post_cts.tcl geometry.tcl clock_level.tcl) \
+  flow/common/clock_balance.tcl flow/burgos_lfe/config.mk constraints/burgos_lfe.sdc
+top-cts: top-place
+	inputs=$$(cat $(TOP_RESULTS)/3_place.odb $(CTS_SCRIPTS) | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $(TOP_RESULTS)/4_cts.odb ] || \
+	   [ "$$inputs" != "$$(cat $(TOP_RESULTS)/4_cts.inputs 2>/dev/null)" ]; then \
+	  rm -f $(TOP_RESULTS)/4_cts.inputs && \
+	  $(TOP_ORFS) do-cts && \
+	  echo "$$inputs" > $(TOP_RESULTS)/4_cts.inputs; \
+	fi
 
 # The global route stage is the project's own (global_route.tcl); the
 # flow's detailed route and fill follow from its database.
