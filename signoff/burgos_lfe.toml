@@ -82,6 +82,14 @@ modes = ["capture", "bist"]
 from = ["rst_n", "presetn"]
 reason = "In capture and bist the reset synchronisers pass their pins, so rst_n clears the registers of every domain through the bypass and presetn the clk side of the APB crossing. The tester changes both only with every clock stopped, at least 10 ns after the last clock pulse and 10 ns before the next (doc/test.rst), and tests/bist_tb.sv asserts those gaps on the final netlists; the constraints bound these paths by 10 ns with no hold check into clk."
 
+# scan_in has no setup check outside shift (constraints/burgos_lfe.sdc),
+# which makes it an asynchronous input of these modes.
+[[crossing]]
+scheme = "static"
+modes = ["func", "capture", "bist"]
+from = ["scan_in"]
+reason = "scan_in drives only the scan inputs of the chains' first elements, at the top and in the banks. Func, capture and bist hold scan_en low, so every scan flop takes D and no value on scan_in is captured; the tester changes scan_in only in shift mode, which times it at the shift clock."
+
 [[crossing]]
 scheme = "static"
 modes = ["capture", "bist"]
