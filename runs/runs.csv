@@ -79,3 +79,9 @@ burgos_lfe,top_eco_vt_2,e37d409,eco,-87.6,-363,-36.7,,23,,,threshold ECO on top_
 burgos_lfe,top_grt_probe_1,3c96528,grt,-111.9,-3024,1.3,12,,,,tree stage and global route again from the placement of top_route_6 with each direct gate on one of its registers (at most 2 in a 5 um square): densest 8 um square at the tree stage 0.50 with 9 clock gates and 10 delay buffers (0.79 with 47 and 53 in top_cts_10); 370 balance buffers; 5665 hold buffers; 12 overflow; setup repair from 2569 endpoints to -111.9 ps; hold +1.3 ps with 1146 buffers; not routed
 burgos_lfe,top_signoff_3,e10f7da,signoff,-90.1,-408,-20.9,,23,8708,62256,SIGNOFF FAIL on top_route_6 after top_eco_vt_2 with 21 passed (-j 8 --record; 79 minutes): lvs routing and parasitics fail on 398 nets whose wires the threshold ECO's session took; routing 11 shorts in the box of direct gates; drc open 7 markers (370 of 1848 windows); slack open (func SS setup -90.1 ps from scan_in ports; hold -20.9 ps SS; -17.4 ps FF); clocks open (clock slew 231 ps TT; port skew 73 ps SS); electrical open (59 pins); crossings fail on rst_n and presetn in capture and bist and a stale trst_n entry; IR 1.17%
 burgos_lfe,top_checks_3,80086ba,checks,-109.3,,-17.4,,,,,make checks on top_signoff_3 and bank_signoff_9: FOUR-STATE PASS; BIST PASS (TAP 9500 clk cycles; APB 2800); SCAN PASS (106 chains of 277 to 291); targets fail on scan wiring (bank 3.05%; top with banks 3.12%); bank skew 134.1 ps SS; flat skew 297.2 ps SS and 224.1 ps FF; 398 drivers without parasitics; flat func SS setup -109.3 ps; hold -9.7 ps SS and -17.4 ps FF; SLVT 4.0% of 190240 cells
+burgos_lfe,top_cts_11,dbb2387,cts,10.1,,5.0,,,,,tree stage of top_route_7 from the placement of top_route_6 (8 threads; the stage now runs again on a change of its inputs' content): 143 direct gates on 1138 registers with at most 2 in a 5 um square; 370 balance buffers; 16 delay buffers between the top and the banks; 5665 hold buffers; worst register clock slew 253.6 ps at SS and 88 nets over 60 ps (placement estimate in the probe of top_clock_probe_1)
+burgos_lfe,top_grt_10,dbb2387,grt,-111.9,-3024,1.3,12,,,,global route of top_cts_11 with the same figures as top_grt_probe_1 (same inputs): 12 overflow after the rounds; 237 balance buffers; setup repair to -111.9 ps; hold +1.3 ps with 1146 buffers; worst setup path ends on u_selector.req_addr[7] whose D wire runs 183 um from a BUFx24 (336 ps of slew)
+burgos_lfe,top_route_7,dbb2387,drt,-82.7,-1089,-27.2,12,1,,,detailed route of top_grt_10 on 12 threads (120 minutes; 23.9 GB): 48580 11136 9090 729 162 66 violations after iterations 0 to 5 and 1 after the fifteenth (M3 metal spacing of u_copy_path.column_merged[888] to VSS at x 265.5 um y 110.1 um); finish and GDS; slack from the threshold ECO's first reading on the extracted top in the flow mode
+burgos_lfe,top_eco_vt_3,dbb2387,eco,-79.8,-296,-27.2,,1,,,threshold ECO on top_route_7 in make's chain: swaps listed in the repair session and made in a session of their own (835ab55); setup -82.7 to -79.8 ps and TNS -1089 to -296 ps in the flow mode by 129 swaps; all 66846 nets with wires keep them; SLVT 11.7 to 11.9% of the top's cells; final report and GDS again
+burgos_lfe,top_clock_probe_1,139d484,cts,10.3,,5.0,,,,,tree stage again from the placement of top_route_7 in a probe folder (4 threads) with long tree nets split (249 repeaters; 40 um; 6 buffer loads); 75 clock gates resized; direct gates over 30 um ICGx8DC; shared delay buffers sized by their loads; 541 balance buffers; 5838 hold buffers; worst register clock slew 253.6 to 65.9 ps at SS and 88 to 1 nets over 60 ps (placement estimate); worst input of a tree builder's buffer 306.5 to 57.5 ps; not routed
+burgos_lfe,top_grt_probe_2,139d484,grt,-72.8,-5459,4.7,9,,,,global route of top_clock_probe_1 (4 threads): 9 overflow after the rounds (12 in top_grt_10); setup repair to -72.8 ps (-111.9); TNS -5459 ps (-3024); hold +4.7 ps with 1719 buffers (1146); not routed
