@@ -235,10 +235,14 @@ puts "clock trunk: $repeaters repeaters, [llength $bank_pins] bank clock pins on
 # where the detailed router left 88 of its 90 violations in top_route_4.
 # ICGx1 and ICGx2 give 100 ps of slew into 11.5 fF at TT, so such a gate
 # becomes ICGx5 (26 ps, 46 ps into 23 fF) for up to 8 registers within
-# 60 um and ICGx8DC (16 ps, 28 ps into 23 fF) otherwise. A limit of 50 um
+# 30 um and ICGx8DC (16 ps, 28 ps into 23 fF) otherwise. A limit of 50 um
 # left 115 of the directory's gates, whose registers span up to 52 um, to
-# the tree builder, and with ICGx8DC above 40 um the gates raised the
-# directory's densest 10 um square to 0.65.
+# the tree builder, and with ICGx8DC above 40 um the gates, then stacked at
+# the middle of their registers, raised the directory's densest 10 um
+# square to 0.65. With ICGx5 up to 60 um the directory's registers read up
+# to 81 ps at TT, 131 of them over 60 ps (top_signoff_3); with ICGx8DC the
+# worst of these nets fell from 72 ps to 57 ps at SS in a probe on the
+# clocked top of top_route_6 (placement estimate).
 # These branches come out early, and the balance below the tree delays them
 # at their roots, where neighbouring gates share the delay buffer.
 #
@@ -323,7 +327,7 @@ foreach inst [$block getInsts] {
     lappend tree_nets [$gated getName]
     continue
   }
-  if {[llength $sinks] <= 8 && $span <= 60.0} {
+  if {[llength $sinks] <= 8 && $span <= 30.0} {
     $inst swapMaster $small_gate
   } else {
     $inst swapMaster $large_gate

@@ -41,6 +41,7 @@ estimate_parasitics -global_routing
 
 # TREE BALANCE
 set ::clock_leaf_pattern clk_*_leaf
+set ::clock_delay_strong_loads 1
 balance_clock_branches clk 20 0.95 route_delay 10
 level_to_banks post_grt route_level
 global_connect

@@ -54,7 +54,7 @@ $(addprefix top-,$(filter-out cts route,$(TOP_STAGES))): top-%: top-views
 # The clock tree stage runs the project's clock plan before the tree builder
 # and its own balance and port budgets after it (config.mk), so it is run
 # again when the content of the placed database or of these files changes.
-CTS_SCRIPTS = $(addprefix flow/burgos_lfe/,clock_plan.tcl post_cts.tcl geometry.tcl clock_level.tcl) \
+CTS_SCRIPTS = $(addprefix flow/burgos_lfe/,clock_plan.tcl post_cts.tcl clock_repeat.tcl geometry.tcl clock_level.tcl) \
   flow/common/clock_balance.tcl flow/burgos_lfe/config.mk constraints/burgos_lfe.sdc
 top-cts: top-place
 	inputs=$$(cat $(TOP_RESULTS)/3_place.odb $(CTS_SCRIPTS) | sha256sum | cut -d' ' -f1); \

@@ -254,7 +254,18 @@ proc balance_clock_branches {port rounds quantile {prefix clock_delay} {share_um
       }
     }
     foreach key $order {
-      set cell [expr {$group_early($key) > 24 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+      # With ::clock_delay_strong_loads set, a buffer shared by more roots
+      # than that is a BUFx4 whatever its delay: on the top a BUFx2 gave
+      # four clock gates 122 ps at SS and two 75 ps (placement estimate,
+      # probes on the clocked top of top_route_6).
+      # Above twice that it is a BUFx6f: a BUFx4 still gave four of the
+      # top's ICGx8DC gates 79 ps.
+      set loads [llength $group_pins($key)]
+      set strong [expr {[info exists ::clock_delay_strong_loads] && $loads > $::clock_delay_strong_loads}]
+      set cell [expr {$group_early($key) > 24 || $strong ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+      if {$strong && $loads > 2 * $::clock_delay_strong_loads} {
+        set cell BUFx6f_ASAP7_75t_L
+      }
       set pins [clock_pins $group_pins($key)]
       # A shared buffer stands at the middle of its loads, any other at its
       # first root.
