@@ -27,7 +27,13 @@ source $::env(TOP_SDC)
 estimate_parasitics -global_routing
 
 # TIMING REPAIR
-repair_design_helper
+# Wires are cut at 120 um. The selector's req_addr[7] stood 183 um west of
+# the BUFx24 that drove its D pin, which read 336 ps of slew and 111 ps of
+# wire delay on the worst setup path here (top_grt_10) and 378 ps at TT at
+# sign-off (top_signoff_3); the library's slew limit alone left that wire
+# whole.
+repair_design -verbose -max_wire_length 120 \
+  -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
