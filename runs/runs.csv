@@ -85,3 +85,4 @@ burgos_lfe,top_route_7,dbb2387,drt,-82.7,-1089,-27.2,12,1,,,detailed route of to
 burgos_lfe,top_eco_vt_3,dbb2387,eco,-79.8,-296,-27.2,,1,,,threshold ECO on top_route_7 in make's chain: swaps listed in the repair session and made in a session of their own (835ab55); setup -82.7 to -79.8 ps and TNS -1089 to -296 ps in the flow mode by 129 swaps; all 66846 nets with wires keep them; SLVT 11.7 to 11.9% of the top's cells; final report and GDS again
 burgos_lfe,top_clock_probe_1,139d484,cts,10.3,,5.0,,,,,tree stage again from the placement of top_route_7 in a probe folder (4 threads) with long tree nets split (249 repeaters; 40 um; 6 buffer loads); 75 clock gates resized; direct gates over 30 um ICGx8DC; shared delay buffers sized by their loads; 541 balance buffers; 5838 hold buffers; worst register clock slew 253.6 to 65.9 ps at SS and 88 to 1 nets over 60 ps (placement estimate); worst input of a tree builder's buffer 306.5 to 57.5 ps; not routed
 burgos_lfe,top_grt_probe_2,139d484,grt,-72.8,-5459,4.7,9,,,,global route of top_clock_probe_1 (4 threads): 9 overflow after the rounds (12 in top_grt_10); setup repair to -72.8 ps (-111.9); TNS -5459 ps (-3024); hold +4.7 ps with 1719 buffers (1146); not routed
+burgos_lfe,top_grt_probe_3,ffedd17,grt,-56.5,,,,,,,repair step of top_grt_probe_2 again from its balanced database with repair_design -max_wire_length 120: 3247 long wires; 4539 buffers on 3449 nets; setup after the setup repair -56.5 ps against -54.1 ps without the limit; the limit went out again (f64bc11); not routed
