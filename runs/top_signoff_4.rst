@@ -112,6 +112,8 @@ tck into clk::
   1000.0 1000.0   max_delay
    -87.2   slack (VIOLATED)
 
-The sign-off run, which reads the bank's Liberty view, gives the same path
-+247 ps at the bank's pin, so the bank's view does not carry the bypass's
-internal path as the flat netlist does; both are open.
+The flow's timing of top_grt_10 (a probe on its database, with the bank's
+Liberty view) read this path +246.9 ps, with 325.1 ps of setup at the
+bank's ``scan_ram_bypass`` pin, where the flat netlist spends 709 ps from
+that pin to the register. The view does not carry the bypass's internal
+path as the flat netlist does; both figures are open.
