@@ -13,25 +13,24 @@ IEEE 1149.1 TAP and full scan.
 
 ![The routed bank lfe_bank, run bank_route_3](runs/lfe_bank_route_3.png)
 
-![The routed top burgos_lfe, run top_route_6](runs/top_route_6.png)
+![The routed top burgos_lfe, run top_route_7](runs/top_route_7.png)
 
-The design is **not signed off**. Both levels were built again from an
-empty build folder on a new machine by the targets of `make signoff`. The
-bank came out with the figures of bank_route_4 and passed again (SIGNOFF
-PASS, bank_signoff_9 on bank_route_5). The top, top_route_6, has direct
-clock gates, a global-route repair on scaled wire capacitance and the
-threshold ECO; its detailed router left 23 violations, 19 of them in one
-8 um square of the spine where the directory's direct gates stood
-together. Its whole sign-off run, top_signoff_3, ended SIGNOFF FAIL with 21 checks
-passing. Its parasitics, LVS and routing checks found 398 open nets: the threshold ECO's session
-had taken the wires of every net on its 142 swapped cells. The ECO is now
-split so that the swaps are made without the global router and a wire
-check stops it (835ab55), and the direct gates are spread over their
-registers (3c96528, judged at global route); neither has been routed yet.
-Routing, DRC, LVS, parasitics, crossings, slack, clocks and electrical of
-the top stay open, each listed in `signoff/pending`. The figures come from
-the commits that `runs/runs.csv` gives for each run, up to c32b145; the
-flow's code is that of 5a8141c, on which CI passed.
+The design is **not signed off**. The bank passes (SIGNOFF PASS,
+bank_signoff_9 on bank_route_5). The top, top_route_7, has its direct clock
+gates spread over their registers and the threshold ECO made without the
+global router; its detailed router left one violation after its fifteenth
+iteration (23 in top_route_6). Its whole sign-off run, top_signoff_4,
+ended SIGNOFF FAIL with 22 checks passing and no open net or short left:
+LVS and parasitics failed only on `signoff/pending` rows under which
+nothing failed any more, which are now removed, and routing on two such
+rows and the router's one M3 spacing. DRC (one marker), slack (setup
+-79.8 ps, hold -15.7 ps at FF), clocks (clock slew 220.8 ps at TT, port
+skew 68.5 ps) and electrical (39 slew pins) stay open, each listed in
+`signoff/pending`. The clock slew changes of 139d484 (long tree nets split,
+gate and delay buffer sizes) were judged at the tree stage and at global
+route (top_clock_probe_1, top_grt_probe_2) and have not been routed. The
+figures come from the commits that `runs/runs.csv` gives for each run, up
+to 90e95c1 for top_signoff_4; CI passed on a clean clone of 62d9508.
 
 ## Targets and results
 
@@ -43,22 +42,22 @@ free_race_mutants the same run with the bench that adds `free_race`.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +5.8 ps (SS), hold +9.8 ps (FF), extracted | bank_route_5, bank_signoff_9 |
-| clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted, with 398 nets open: func and capture SS setup -90.1 ps on 11 endpoints (`scan_in[86]` into a scan input); hold -20.9 ps at SS (`rsp_ready`) and -17.4 ps at FF on 48 endpoints in func and shift; the `rst_n` misses of top_signoff_2 are gone (top_timing_6) | top_signoff_3 |
+| clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted: func, capture and bist SS setup -79.8 ps on 11 endpoints (`u_dir.dir_mask[14]` into a data gate's enable); hold -7.2 ps at SS and -15.7 ps at FF on 30 endpoints; the `scan_in` misses of top_signoff_3 are gone | top_signoff_4 |
 | throughput | 2 lookups a cycle | 2.000 | bench `workload` |
 | latency | at most 14, equal from every bank | 12 from every bank | bench `workload` |
-| cells | about 177,000 | 190,240 routed (top 62,256 and 8 banks of 15,998, taps and fill apart); synthesis 44,361 top, 11,147 bank | top_signoff_3, bank_signoff_9 |
+| cells | about 177,000 | 190,088 routed (top 62,104 and 8 banks of 15,998, taps and fill apart); synthesis 44,361 top, 11,147 bank | top_signoff_4, bank_signoff_9 |
 | SRAMs | 32 | 32 (4 a bank, 8 banks) | |
 | bank utilization | 54% | 54.2% routed | bank_route_5 |
 | outline | near 2.5:1 | 654.4 x 271.8 um, 2.41 | top_place_10 |
 | channels | at most 12 um | widest 11.7 um (west edge) | top_cts_1 |
-| chains | at most 320 flops, within 5% | 106 chains of 277 to 291 flops (4.8%), every bank chain on a top chain | top_checks_3 |
-| scan wiring | at most 3% of wire | bank 3.05% routed (fails); top with banks 3.12% routed (fails) | bank_route_5, top_checks_3 |
-| SLVT | at most 25% of cells | 4.0% of all 190,240 cells (12.1% of the top's, bank 0%) | top_checks_3, top_eco_vt_2 |
-| clock skew | at most 100 ps | bank 134 ps at SS with its SRAM pins (fails); flat 297 ps at SS and 224 ps at FF (fails) | bank_route_5, top_checks_3 |
-| static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top 1.17% (sign-off ir check) | bank_signoff_9, top_signoff_3 |
-| routing | DRC-clean GDS | bank clean; top 23 router violations, 19 in one 8 um square of direct gates | bank_route_5, top_route_6 |
-| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles from the TAP, 2,800 from APB, on the final netlists of top_route_6 and bank_route_5; stuck SRAMs found (BIST PASS) | top_checks_3 |
-| scan shift | every chain | 106 chains shift through on the final netlists (SCAN PASS) | top_checks_3 |
+| chains | at most 320 flops, within 5% | 106 chains of 277 to 291 flops (4.8%), every bank chain on a top chain | top_checks_4 |
+| scan wiring | at most 3% of wire | bank 3.05% routed (fails); top with banks 3.11% routed (fails) | bank_route_5, top_checks_4 |
+| SLVT | at most 25% of cells | 3.9% of all 190,088 cells (11.9% of the top's, bank 0%) | top_checks_4, top_eco_vt_3 |
+| clock skew | at most 100 ps | bank 134 ps at SS with its SRAM pins (fails); flat 304 ps at SS and 227 ps at FF (fails) | bank_route_5, top_checks_4 |
+| static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top 1.17% (sign-off ir check) | bank_signoff_9, top_signoff_4 |
+| routing | DRC-clean GDS | bank clean; top 1 router violation (M3 spacing) and 1 DRC marker (V1.S.2) in 370 of 1,848 windows | bank_route_5, top_route_7, top_signoff_4 |
+| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles from the TAP, 2,800 from APB, on the final netlists of top_route_7 and bank_route_5; stuck SRAMs found (BIST PASS) | top_checks_4 |
+| scan shift | every chain | 106 chains shift through on the final netlists (SCAN PASS) | top_checks_4 |
 | mutants | 85% and 70% | top 29 of 30, 18 of 20; bank 30 of 30, 20 of 20 | test_top_s2, bank_route_3 |
 | coverage | 90% lines and branches | top 96.8% and 93.1%; bank 100% and 100% | test_top_s2, bank_route_3 |
 
@@ -138,16 +137,27 @@ Closed:
   not in `make check-bad-inputs`, whose cases patch only the RTL. With that
   bound capture and bist keep only the
   functional misses (top_timing_6), and the flow's mode has it as well.
-- The 21 checks that pass in top_signoff_3 on top_route_6: lock, size,
-  design, placement, structure, bench, grid, coverage, macros, equiv,
-  power, gatesim, corners, rtl, IR, mutants, exceptions, constrained, sdc,
-  levels and goals.
+- The 22 checks that pass in top_signoff_4 on top_route_7: lock, size,
+  placement, design, structure, grid, bench, crossings, coverage, equiv,
+  macros, gatesim, power, corners, IR, rtl, exceptions, constrained, sdc,
+  mutants, levels and goals. No open net and no short is left (LVS,
+  parasitics and routing).
+- `scan_in` has no setup check in func, capture and bist, where `scan_en`
+  is held low and the scan flop's next state does not depend on SI (the
+  reason is in the SDC), and it is a static input of those modes in the
+  crossings list (dbb2387, 90e95c1). The crossings check passes
+  (top_signoff_4).
+- The top's tree stage runs again when the content of its inputs changes
+  (dbb2387).
 
 - Direct clock gates (`clock_plan.tcl`): a gate of at most 16 registers
-  within 80 um drives them without a tree, as ICGx5 for up to 8 registers
-  within 60 um and ICGx8DC otherwise; the tree builder had given each of
-  the directory's 144 gates a root and two leaf buffers in the box where
-  top_route_4 left 88 of its 90 violations (runs/top_route_6.rst).
+  within 80 um drives them without a tree, standing on one of its
+  registers with at most two gates in a 5 um square (3c96528), which took
+  the router from 23 violations to one (top_route_7). The tree builder had
+  given each of the directory's 144 gates a root and two leaf buffers in
+  the box where top_route_4 left 88 of its 90 violations
+  (runs/top_route_6.rst). Since 139d484 a direct gate is ICGx5 for up to 8
+  registers within 30 um and ICGx8DC otherwise (60 um up to top_route_7).
 - Global-route repair on the platform's M2 to M7 capacitance scaled by
   1.25, after the extracted nets of top_route_4's worst path carried 11 to
   30% more than the global route's estimate (`grt_repair.tcl`).
@@ -157,7 +167,9 @@ Closed:
   (top_eco_2). A check stops it if a cell is added, moved or changes
   outline (it caught 4 upsizes and 8 pin swaps, top_eco_vt_1) and, since
   835ab55, if a net loses its wire. Its run on top_route_6 took setup from
-  -100.0 to -87.6 ps in the flow mode with 142 swaps (top_eco_vt_2).
+  -100.0 to -87.6 ps in the flow mode with 142 swaps (top_eco_vt_2); on
+  top_route_7, in make's chain, from -82.7 to -79.8 ps with 129 swaps, and
+  every one of the 66,846 wired nets kept its wire (top_eco_vt_3).
 - Both levels rebuilt from an empty build folder on a new machine by the
   targets of `make signoff` (bank_route_5 in 52 minutes; top_route_6 to GDS
   in 4 hours 5 minutes, of them 104 minutes of detailed route on 12
@@ -165,47 +177,42 @@ Closed:
 
 Open (each in `signoff/pending` with its figure):
 
-- The top's route violations: 23 after the router's fifteenth iteration
-  (top_route_6), 19 of them at x = 276 um, y = 127 to 135 um, where 38
-  direct clock gates and 55 of their delay buffers stood in 8 x 8 um
-  (cell density 0.76 at global route). Spreading the gates over their
-  registers (3c96528) brings the densest 8 um square there to 0.50 with 9
-  gates at the tree stage, with the same overflow and setup at global
-  route (runs/top_route_6.rst), but has not been routed. The routing
-  (11 shorts), LVS (6 shorts) and DRC (7 markers on 370 of 1,848 windows)
-  checks of top_signoff_3 fail in this box.
-- The threshold ECO of top_route_6 (top_eco_vt_2) left 398 nets without
-  wires, which the sign-off's parasitics and LVS checks found
-  (top_signoff_3). The split ECO of 835ab55 keeps every wire on the same
-  142 swaps, and its wire check fails on the database of top_eco_vt_2, but
-  the top has not been finished with it. Every figure of top_signoff_3 is
-  on that layout.
-- Timing of the top (top_signoff_3): func and capture SS setup -90.1 ps
-  on 11 endpoints, from `scan_in` ports into scan inputs, which these modes
-  time at speed with `scan_en` held low (the library's scan input arc does
-  not follow SE) and which the flow does not time at all; the flow's 40 ps
-  hold margin on `scan_in` (e15f20d) added delay there. Hold -20.9 ps at SS
-  from `rsp_ready` and -17.4 ps at FF between the directory's registers.
-  The flow's worst path, the directory's copy bank into the selector's bank
-  address, read -87.6 ps in the flow mode after the ECO, with 127 ps of
-  skew between the column register trees at global route.
-- Clocks of the top (top_signoff_3): clock slew 231 ps at TT on 195 of
-  9,818 clock pins against 60 ps; port skew 73 ps at SS
-  (`u_spine_ctl.control_bist_fail[13]` at 699 ps against a mean of 626 ps)
-  with 229 of 583 port registers over 50 ps at SS. Electrical: 59 pins over
-  the 320 ps slew limit at SS, worst 403 ps on the tck tree's leaf buffer
-  inputs.
-- Crossings of top_signoff_3 in capture and bist: `rst_n` and `presetn`
-  counted as asynchronous there once bounded by 10 ns, and the `trst_n`
-  entry of those modes stale since `trst_n` is held high. The entries of
-  5a8141c list them; the check has not been run with them.
-- Flat timing over both levels on top_route_6 (targets script,
-  top_checks_3): func SS setup -109.3 ps, hold -9.7 ps at SS and -17.4 ps
-  at FF, flat clock skew 297 ps at SS; the script also counts the 398
-  drivers without parasitics. Scan wiring 3.12% with the banks.
+- The top's route: one M3 metal spacing left by the detailed router after
+  its fifteenth iteration at x = 265.5 um, y = 110.1 um (top_route_7), and
+  one DRC marker (V1.S.2) at x = 277.5 um, y = 109.5 um in the 370 of 1,848
+  windows that the deck ran on (top_signoff_4). The top runs no clean-up
+  round, since a round restarts the router's first iteration over the
+  whole die.
+- Timing of the top (top_signoff_4): func, capture and bist SS setup
+  -79.8 ps on 11 endpoints (0.30 ns in all), from the directory's
+  `dir_mask[14]` into the enable of a data gate's column clone; hold
+  -7.2 ps at SS, -4.6 ps at TT and -15.7 ps at FF (30 endpoints) in all
+  four modes. The flow repairs hold at global route, and the threshold ECO
+  repairs setup only.
+- Clocks of the top (top_signoff_4): clock slew 220.8 ps at TT on 201 of
+  9,818 clock pins against 60 ps, worst at the TAP's registers behind the
+  tck tree's one-level star; port skew 68.5 ps at SS on 226 of 552 port
+  registers. The changes of 139d484 split every tree net with a load over
+  40 um from its driver or over 6 buffer loads, resize the tree builder's
+  clones and the gates that drive trees, and size shared delay buffers by
+  their loads: at the tree stage the worst register clock pin fell from
+  253.6 to 65.9 ps at SS and the nets over 60 ps from 88 to 1 (placement
+  estimate), and at global route setup read -72.8 ps against -111.9 ps,
+  with 9 overflow against 12 and hold +4.7 ps with 1,719 buffers against
+  +1.3 ps with 1,146 (top_clock_probe_1, top_grt_probe_2). Not routed.
+- Electrical (top_signoff_4): 39 pins over the 320 ps slew limit at SS,
+  worst 436 ps at the selector's `req_addr[7]` D pin, 183 um from its
+  driver. A 120 um wire limit at global route took 4,539 buffers with no
+  setup gain and was taken out again (top_grt_probe_3).
+- Flat timing over both levels (top_checks_4): func SS setup -79.8 ps;
+  capture and bist SS setup -87.2 ps (TNS -12.5 ns) from the TAP's
+  SCAN_CONFIG through the bank's SRAM bypass fanout, against the 1 ns
+  bound from tck into clk, a path that the bank's Liberty view gives only
+  325 ps of setup at its pin; hold -7.2 ps at SS and -15.7 ps at FF; flat
+  clock skew 304 ps at SS and 227 ps at FF.
 - Scan wiring over 3%: the bank alone at 3.05% (bank_route_5 as
   bank_route_4), mostly the links from the north-edge scan pins across the
-  north banks.
+  north banks; 3.11% for the top with its banks (top_checks_4).
 - The bank's clock skew of 134 ps at SS against 100 ps, between its SRAM
   clock pins at 141 ps and flops up to 275 ps (targets script, bank_route_4).
 
