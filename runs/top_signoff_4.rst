@@ -34,7 +34,14 @@ violation::
 The 398 open nets of top_signoff_3 were the threshold ECO's; the split ECO
 kept every wire here. The 11 shorts of the directory's box are gone with
 the gates spread over their registers. The stale rows were removed from
-``signoff/pending`` after this run; the checks have not been run again.
+``signoff/pending`` after this run. With them removed,
+``signoff run ... --only lvs,parasitics -j 4`` on the same layout
+(signoff_probe_lvs, its own ``--out``) gave::
+
+  PASS  lvs          7 of 7 items passed
+  PASS  parasitics   3 of 3 items passed
+
+The routing check has not been run again.
 
 DRC
 ---

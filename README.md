@@ -22,8 +22,9 @@ global router; its detailed router left one violation after its fifteenth
 iteration (23 in top_route_6). Its whole sign-off run, top_signoff_4,
 ended SIGNOFF FAIL with 22 checks passing and no open net or short left:
 LVS and parasitics failed only on `signoff/pending` rows under which
-nothing failed any more, which are now removed, and routing on two such
-rows and the router's one M3 spacing. DRC (one marker), slack (setup
+nothing failed any more, which are now removed (a run of those two checks
+alone then passed them, signoff_probe_lvs), and routing on two such rows
+and the router's one M3 spacing. DRC (one marker), slack (setup
 -79.8 ps, hold -15.7 ps at FF), clocks (clock slew 220.8 ps at TT, port
 skew 68.5 ps) and electrical (39 slew pins) stay open, each listed in
 `signoff/pending`. The clock slew changes of 139d484 (long tree nets split,
