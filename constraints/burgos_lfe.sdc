@@ -280,6 +280,21 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 # BIST status, no hold check
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
+# SCAN_CONFIG is loaded through the TAP before a scan test and holds in its
+# falling-edge update register while clk runs: in capture tck is stopped,
+# and in a BIST run it stays at 0 from the Test-Logic-Reset that opens the
+# TAP sequence, at least 16 tck cycles before bist_start reaches the banks.
+# Its paths into clk through the banks' SRAM bypass are therefore bounded by
+# 10 ns in capture and bist, like the resets that the tester changes with the
+# clocks stopped, in place of the crossing bound of one clk period. At 1 ns
+# flat timing read -87.2 ps into u_read.read_data in both modes
+# (top_checks_4). Functional mode holds test_mode low, which gates SCAN_CONFIG
+# off the bypass, and the flow keeps the 1 ns bound.
+if {$mode in {capture bist}} {
+  # SCAN_CONFIG, static while clk runs
+  set_max_delay 10000 -from [get_cells {u_mgmt.u_tap.scan_config*}] -to [get_clocks clk]
+}
+
 # In shift mode every flop takes scan_in, so the functional data pins of the
 # clk and pclk crossings capture nothing. Their hold across the two trees is
 # left out, and the scan links between the domains stay timed on scan_in.

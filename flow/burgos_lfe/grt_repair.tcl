@@ -27,13 +27,12 @@ source $::env(TOP_SDC)
 estimate_parasitics -global_routing
 
 # TIMING REPAIR
-# Wires are cut at 120 um. The selector's req_addr[7] stood 183 um west of
-# the BUFx24 that drove its D pin, which read 336 ps of slew and 111 ps of
-# wire delay on the worst setup path here (top_grt_10) and 378 ps at TT at
-# sign-off (top_signoff_3); the library's slew limit alone left that wire
-# whole.
-repair_design -verbose -max_wire_length 120 \
-  -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+# The library's slew and capacitance limits with the margins. A cut of every
+# wire at 120 um, for the selector's req_addr[7] D wire of 183 um (336 ps of
+# slew at top_grt_10), put 4,539 buffers on 3,449 nets and read -56.5 ps of
+# setup after the repair against -54.1 ps without it (top_grt_probe_3), so
+# wires are not cut here.
+repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
