@@ -85,7 +85,8 @@ burgos_lfe,top_route_7,dbb2387,drt,-82.7,-1089,-27.2,12,1,,,detailed route of to
 burgos_lfe,top_eco_vt_3,dbb2387,eco,-79.8,-296,-27.2,,1,,,threshold ECO on top_route_7 in make's chain: swaps listed in the repair session and made in a session of their own (835ab55); setup -82.7 to -79.8 ps and TNS -1089 to -296 ps in the flow mode by 129 swaps; all 66846 nets with wires keep them; SLVT 11.7 to 11.9% of the top's cells; final report and GDS again
 burgos_lfe,top_clock_probe_1,139d484,cts,10.3,,5.0,,,,,tree stage again from the placement of top_route_7 in a probe folder (4 threads) with long tree nets split (249 repeaters; 40 um; 6 buffer loads); 75 clock gates resized; direct gates over 30 um ICGx8DC; shared delay buffers sized by their loads; 541 balance buffers; 5838 hold buffers; worst register clock slew 253.6 to 65.9 ps at SS and 88 to 1 nets over 60 ps (placement estimate); worst input of a tree builder's buffer 306.5 to 57.5 ps; not routed
 burgos_lfe,top_grt_probe_2,139d484,grt,-72.8,-5459,4.7,9,,,,global route of top_clock_probe_1 (4 threads): 9 overflow after the rounds (12 in top_grt_10); setup repair to -72.8 ps (-111.9); TNS -5459 ps (-3024); hold +4.7 ps with 1719 buffers (1146); not routed
-burgos_lfe,top_grt_probe_3,ffedd17,grt,-56.5,,,,,,,repair step of top_grt_probe_2 again from its balanced database with repair_design -max_wire_length 120: 3247 long wires; 4539 buffers on 3449 nets; setup after the setup repair -56.5 ps against -54.1 ps without the limit; the limit went out again (f64bc11); not routed
+burgos_lfe,top_grt_probe_3,f64bc11,grt,-56.5,,,,,,,repair step of top_grt_probe_2 again from its balanced database with repair_design -max_wire_length 120 (the grt_repair.tcl of f64bc11; that commit's message says the limit went out but its diff put it in; 20ca77d took it out): 3247 long wires; 4539 buffers on 3449 nets; setup after the setup repair -56.5 ps against -54.1 ps without the limit; not routed
 burgos_lfe,top_signoff_4,90e95c1,signoff,-79.8,-296,-15.7,,1,8695,62104,SIGNOFF FAIL on top_route_7 after top_eco_vt_3 with 22 passed (-j 8 --record; 75 minutes): lvs and parasitics fail only on stale pending rows (no open net and no short); routing on two stale rows and the router's one M3 spacing; drc open 1 marker (V1.S.2; 370 of 1848 windows); slack open (func capture bist SS setup -79.8 ps on 11 endpoints; hold -7.2 ps SS and -15.7 ps FF); clocks open (clock slew 220.8 ps TT on 201 pins; port skew 68.5 ps SS); electrical open (39 pins at SS; worst 436 ps at req_addr[7] D); crossings pass; IR 1.17%
 burgos_lfe,top_checks_4,90e95c1,checks,-87.2,-12484,-15.7,,,,,make checks on top_signoff_4 and bank_signoff_9: FOUR-STATE PASS; BIST PASS (TAP 9500 clk cycles; APB 2800); SCAN PASS (106 chains of 277 to 291); targets fail on scan wiring (bank 3.05%; top with banks 3.11%); bank skew 134.1 ps SS; flat skew 303.6 ps SS and 226.6 ps FF; flat func SS setup -79.8 ps; capture and bist SS setup -87.2 ps (SCAN_CONFIG through the bank's bypass against the 1 ns tck-to-clk bound); hold -7.2 ps SS and -15.7 ps FF; SLVT 3.9% of 190088 cells; every driver annotated
 burgos_lfe,signoff_probe_lvs,cd53602,signoff,,,,,,,,signoff run --only lvs and parasitics (-j 4; own --out) on top_route_7 after the stale pending rows of top_signoff_4 were removed: lvs PASS 7 of 7 and parasitics PASS 3 of 3
+burgos_lfe,flat_probe_scan_config,20ca77d,checks,-79.8,-487,-7.2,,,,,make check-flat FLAT_RUNS=capture/SS in its own folder on the folders of top_signoff_4 and bank_signoff_9 with SCAN_CONFIG bounded by 10 ns into clk in capture and bist: capture SS setup -87.2 to -79.8 ps and TNS -12484 to -487 ps; the worst path is the functional one of func (dir_mask[14]); every driver annotated

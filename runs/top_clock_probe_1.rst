@@ -95,12 +95,13 @@ x = 295 um::
 
 (slew, delay and arrival in ps, placement estimate at SS on the database
 of top_grt_10). A repair step of the same probe, run again from its
-balanced database with ``repair_design -max_wire_length 120`` (ffedd17),
-cut every wire over 120 um::
+balanced database with ``repair_design -max_wire_length 120`` (the
+``grt_repair.tcl`` of f64bc11), cut every wire over 120 um::
 
   [INFO RSZ-0037] Found 3247 long wires.
   [INFO RSZ-0038] Inserted 4539 buffers in 3449 nets.
   final ... -56.510 ... u_bank\[3\].u_bank/lkp_key0[64]      (setup repair, WNS in ps)
 
 against -54.1 ps after the setup repair without the limit, so the limit
-went out again. The wire stays open (electrical, top_signoff_3).
+went out again: the message of f64bc11 says so, but its diff kept the limit
+in, and 20ca77d took it out. The wire stays open (electrical, top_signoff_3).
