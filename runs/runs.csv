@@ -90,3 +90,5 @@ burgos_lfe,top_signoff_4,90e95c1,signoff,-79.8,-296,-15.7,,1,8695,62104,SIGNOFF 
 burgos_lfe,top_checks_4,90e95c1,checks,-87.2,-12484,-15.7,,,,,make checks on top_signoff_4 and bank_signoff_9: FOUR-STATE PASS; BIST PASS (TAP 9500 clk cycles; APB 2800); SCAN PASS (106 chains of 277 to 291); targets fail on scan wiring (bank 3.05%; top with banks 3.11%); bank skew 134.1 ps SS; flat skew 303.6 ps SS and 226.6 ps FF; flat func SS setup -79.8 ps; capture and bist SS setup -87.2 ps (SCAN_CONFIG through the bank's bypass against the 1 ns tck-to-clk bound); hold -7.2 ps SS and -15.7 ps FF; SLVT 3.9% of 190088 cells; every driver annotated
 burgos_lfe,signoff_probe_lvs,cd53602,signoff,,,,,,,,signoff run --only lvs and parasitics (-j 4; own --out) on top_route_7 after the stale pending rows of top_signoff_4 were removed: lvs PASS 7 of 7 and parasitics PASS 3 of 3
 burgos_lfe,flat_probe_scan_config,20ca77d,checks,-79.8,-487,-7.2,,,,,make check-flat FLAT_RUNS=capture/SS in its own folder on the folders of top_signoff_4 and bank_signoff_9 with SCAN_CONFIG bounded by 10 ns into clk in capture and bist: capture SS setup -87.2 to -79.8 ps and TNS -12484 to -487 ps; the worst path is the functional one of func (dir_mask[14]); every driver annotated
+burgos_lfe,top_cts_12,20ca77d,cts,10.3,,5.0,,,,,tree stage in make's chain with the clock slew changes of 139d484 on the placement of top_route_7 (8 threads; 10 minutes): 541 balance buffers; 99 setup buffers and 358 resized; 5838 hold buffers; setup +10.3 ps and hold +5.0 ps (placement estimate), the figures of top_clock_probe_1
+burgos_lfe,top_grt_11,20ca77d,grt,-72.8,-5459,4.7,9,,,,global route of top_cts_12 in make's chain without the 120 um wire cut: 9 overflow after the rounds (M2 4 and M6 5); balance to bank flops at 730 ps with 40 delay buffers; setup repair to -54.1 ps and -72.8 ps after hold repair (TNS -5459 ps); hold +4.7 ps with 1719 buffers; the figures of top_grt_probe_2
