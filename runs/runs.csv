@@ -92,3 +92,4 @@ burgos_lfe,signoff_probe_lvs,cd53602,signoff,,,,,,,,signoff run --only lvs and p
 burgos_lfe,flat_probe_scan_config,20ca77d,checks,-79.8,-487,-7.2,,,,,make check-flat FLAT_RUNS=capture/SS in its own folder on the folders of top_signoff_4 and bank_signoff_9 with SCAN_CONFIG bounded by 10 ns into clk in capture and bist: capture SS setup -87.2 to -79.8 ps and TNS -12484 to -487 ps; the worst path is the functional one of func (dir_mask[14]); every driver annotated
 burgos_lfe,top_cts_12,20ca77d,cts,10.3,,5.0,,,,,tree stage in make's chain with the clock slew changes of 139d484 on the placement of top_route_7 (8 threads; 10 minutes): 541 balance buffers; 99 setup buffers and 358 resized; 5838 hold buffers; setup +10.3 ps and hold +5.0 ps (placement estimate), the figures of top_clock_probe_1
 burgos_lfe,top_grt_11,20ca77d,grt,-72.8,-5459,4.7,9,,,,global route of top_cts_12 in make's chain without the 120 um wire cut: 9 overflow after the rounds (M2 4 and M6 5); balance to bank flops at 730 ps with 40 delay buffers; setup repair to -54.1 ps and -72.8 ps after hold repair (TNS -5459 ps); hold +4.7 ps with 1719 buffers; the figures of top_grt_probe_2
+burgos_lfe,top_clean_probe_1,20ca77d,drt,,,,,,,,one clean-up round (route_clean.sh; 6 threads) on a copy of top_route_7 in a probe folder for its one M3 spacing: 488 signal nets within 1 um lost their wires; pin access 5.5 minutes; the router's first iteration ran over the whole die in 32 minutes with a peak of 19.9 GB and ended at 7759 violations; the second stood at 2719 at 80% when the round was stopped to leave memory to the detailed route of make's chain; a round costs the top about as much as its route, so the top still runs none
