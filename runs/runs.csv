@@ -93,3 +93,4 @@ burgos_lfe,flat_probe_scan_config,20ca77d,checks,-79.8,-487,-7.2,,,,,make check-
 burgos_lfe,top_cts_12,20ca77d,cts,10.3,,5.0,,,,,tree stage in make's chain with the clock slew changes of 139d484 on the placement of top_route_7 (8 threads; 10 minutes): 541 balance buffers; 99 setup buffers and 358 resized; 5838 hold buffers; setup +10.3 ps and hold +5.0 ps (placement estimate), the figures of top_clock_probe_1
 burgos_lfe,top_grt_11,20ca77d,grt,-72.8,-5459,4.7,9,,,,global route of top_cts_12 in make's chain without the 120 um wire cut: 9 overflow after the rounds (M2 4 and M6 5); balance to bank flops at 730 ps with 40 delay buffers; setup repair to -54.1 ps and -72.8 ps after hold repair (TNS -5459 ps); hold +4.7 ps with 1719 buffers; the figures of top_grt_probe_2
 burgos_lfe,top_clean_probe_1,20ca77d,drt,,,,,,,,one clean-up round (route_clean.sh; 6 threads) on a copy of top_route_7 in a probe folder for its one M3 spacing: 488 signal nets within 1 um lost their wires; pin access 5.5 minutes; the router's first iteration ran over the whole die in 32 minutes with a peak of 19.9 GB and ended at 7759 violations; the second stood at 2719 at 80% when the round was stopped to leave memory to the detailed route of make's chain; a round costs the top about as much as its route, so the top still runs none
+burgos_lfe,top_hold_probe_1,cd650d9,eco,,,-27.2,,,,,hold threshold swaps (eco_hold_vt.tcl) on the routed top of top_route_7 after top_eco_vt_3 with sign-off's SS and FF parasitics in the flow mode (one thread; 4 to 30 minutes a try): replace_cell stopped the session (an edge table assertion on 4 threads and a segmentation fault on one); with the launching clock's buffers taken 723 swaps left 30 of 78 hold misses but worst hold fell from -27.2 to -40.2 ps; registers swapped from LVT to RVT read a worst setup of -5530.6 ps; 20 swaps of combinational cells alone left 72 misses and worst hold -27.2 ps, with report_worst_slack at -715.65 ps while report_checks gave -79.8 ps, so the session's timing after a swap is not trusted; not in any stage
