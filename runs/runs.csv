@@ -94,3 +94,5 @@ burgos_lfe,top_cts_12,20ca77d,cts,10.3,,5.0,,,,,tree stage in make's chain with 
 burgos_lfe,top_grt_11,20ca77d,grt,-72.8,-5459,4.7,9,,,,global route of top_cts_12 in make's chain without the 120 um wire cut: 9 overflow after the rounds (M2 4 and M6 5); balance to bank flops at 730 ps with 40 delay buffers; setup repair to -54.1 ps and -72.8 ps after hold repair (TNS -5459 ps); hold +4.7 ps with 1719 buffers; the figures of top_grt_probe_2
 burgos_lfe,top_clean_probe_1,20ca77d,drt,,,,,,,,one clean-up round (route_clean.sh; 6 threads) on a copy of top_route_7 in a probe folder for its one M3 spacing: 488 signal nets within 1 um lost their wires; pin access 5.5 minutes; the router's first iteration ran over the whole die in 32 minutes with a peak of 19.9 GB and ended at 7759 violations; the second stood at 2719 at 80% when the round was stopped to leave memory to the detailed route of make's chain; a round costs the top about as much as its route, so the top still runs none
 burgos_lfe,top_hold_probe_1,cd650d9,eco,,,-27.2,,,,,hold threshold swaps (eco_hold_vt.tcl) on the routed top of top_route_7 after top_eco_vt_3 with sign-off's SS and FF parasitics in the flow mode (one thread; 4 to 30 minutes a try): replace_cell stopped the session (an edge table assertion on 4 threads and a segmentation fault on one); with the launching clock's buffers taken 723 swaps left 30 of 78 hold misses but worst hold fell from -27.2 to -40.2 ps; registers swapped from LVT to RVT read a worst setup of -5530.6 ps; 20 swaps of combinational cells alone left 72 misses and worst hold -27.2 ps, with report_worst_slack at -715.65 ps while report_checks gave -79.8 ps, so the session's timing after a swap is not trusted; not in any stage
+burgos_lfe,top_route_8,20ca77d,drt,,,,9,,,,detailed route of top_grt_11 in make's chain (12 threads; peak 25.1 GB): 50482 11929 9127 717 181 84 violations after iterations 0 to 5 in 87 minutes; the seventh iteration (index 6) took 60 minutes on one worker in a maze search and ended at 74; the eighth stood at 20% for 43 minutes on one thread; stopped after 3 h 18 min; 66 of the 84 violations after iteration 5 lie in a 20 x 30 um box at x 255 to 275 um and y 95 to 125 um (17 more within 20 um of it) above bank 5's pin edge where top_route_7 left its one; that box holds 888 cells with 61 of the tree's delay buffers against 13 in its western neighbour; not routed
+burgos_lfe,flat_probe_scan_config_2,08bd8d9,checks,-79.8,-487,-15.7,,,,,make check-flat one run at a time (its own folder) on the folders of top_signoff_4 and bank_signoff_9 with the SDC of 20ca77d: func, capture and bist SS setup -79.8 ps (TNS -487 ps; capture and bist -87.2 ps and -12484 ps at the 1 ns bound in top_checks_4) and hold -7.2 ps; func, capture and bist FF hold -15.7 ps; shift SS and FF pass (hold +10.7 and +0.6 ps); every driver annotated

@@ -16,22 +16,23 @@ IEEE 1149.1 TAP and full scan.
 ![The routed top burgos_lfe, run top_route_7](runs/top_route_7.png)
 
 The design is **not signed off**. The bank passes (SIGNOFF PASS,
-bank_signoff_9 on bank_route_5). The top, top_route_7, has its direct clock
-gates spread over their registers and the threshold ECO made without the
-global router; its detailed router left one violation after its fifteenth
-iteration (23 in top_route_6). Its whole sign-off run, top_signoff_4,
-ended SIGNOFF FAIL with 22 checks passing and no open net or short left:
-LVS and parasitics failed only on `signoff/pending` rows under which
-nothing failed any more, which are now removed (a run of those two checks
-alone then passed them, signoff_probe_lvs), and routing on two such rows
-and the router's one M3 spacing. DRC (one marker), slack (setup
--79.8 ps, hold -15.7 ps at FF), clocks (clock slew 220.8 ps at TT, port
-skew 68.5 ps) and electrical (39 slew pins) stay open, each listed in
-`signoff/pending`. The clock slew changes of 139d484 (long tree nets split,
-gate and delay buffer sizes) were judged at the tree stage and at global
-route (top_clock_probe_1, top_grt_probe_2) and have not been routed. The
-figures come from the commits that `runs/runs.csv` gives for each run, up
-to 90e95c1 for top_signoff_4; CI passed on a clean clone of 62d9508.
+bank_signoff_9 on bank_route_5). The top's routed layout is top_route_7,
+whose whole sign-off run, top_signoff_4, ended SIGNOFF FAIL with 22 checks
+passing and no open net or short left; DRC (one marker), routing (one M3
+spacing), slack (setup -79.8 ps, hold -15.7 ps at FF), clocks (clock slew
+220.8 ps at TT, port skew 68.5 ps) and electrical (39 slew pins) stay open,
+each listed in `signoff/pending`. The route of the clock slew changes of
+139d484, top_route_8, repeated its probes' tree and global route (9
+overflow, setup -72.8 ps, hold +4.7 ps) but was stopped in the detailed
+router after 3 hours 18 minutes: from its seventh iteration on, one worker
+ran for up to an hour on one thread in a 20 x 30 um box above bank 5's pin
+edge, which held 66 of the 84 violations left after the sixth
+(runs/top_route_8.rst). With SCAN_CONFIG bounded by 10 ns in capture and
+bist (20ca77d), flat timing over both levels reads the functional -79.8 ps
+in every at-speed mode (flat_probe_scan_config_2). The figures come from
+the commits that `runs/runs.csv` gives for each run, up to 20ca77d for
+top_route_8 and 90e95c1 for top_signoff_4; CI passed on a clean clone of
+08bd8d9.
 
 ## Targets and results
 
@@ -176,20 +177,41 @@ Closed:
   in 4 hours 5 minutes, of them 104 minutes of detailed route on 12
   threads).
 
+- SCAN_CONFIG, static while `clk` runs in capture and bist, is bounded by
+  10 ns into `clk` there, with its reason in the SDC, in place of the 1 ns
+  crossing bound (20ca77d). Flat timing in capture and bist went from
+  -87.2 ps (TNS -12.5 ns) to the functional -79.8 ps (TNS -0.49 ns), and
+  shift passes (flat_probe_scan_config, flat_probe_scan_config_2).
+- The global-route repair runs without the 120 um wire cut, which f64bc11
+  had kept in while its message said it went out (20ca77d).
+- A clean-up round on the routed top costs about what its route does: for
+  the one violation of top_route_7, 488 nets lost their wires and the
+  router's first iteration ran over the whole die in 32 minutes at 19.9 GB
+  to 7,759 violations (top_clean_probe_1), so the top still runs none.
+
 Open (each in `signoff/pending` with its figure):
 
 - The top's route: one M3 metal spacing left by the detailed router after
   its fifteenth iteration at x = 265.5 um, y = 110.1 um (top_route_7), and
   one DRC marker (V1.S.2) at x = 277.5 um, y = 109.5 um in the 370 of 1,848
   windows that the deck ran on (top_signoff_4). The top runs no clean-up
-  round, since a round restarts the router's first iteration over the
-  whole die.
+  round (top_clean_probe_1). The route with the clock slew changes,
+  top_route_8, was stopped in the detailed router: its violations gather in
+  the box above bank 5's pin edge at x = 255 to 275 um, y = 95 to 125 um,
+  where the same corner of the directory's box left top_route_7's one
+  violation and 19 of top_route_6's 23; that box holds 888 cells with 61 of
+  the tree's delay buffers (13 in its western neighbour). Keeping the
+  balance chains out of the banks' pin-edge bands has not been tried.
 - Timing of the top (top_signoff_4): func, capture and bist SS setup
   -79.8 ps on 11 endpoints (0.30 ns in all), from the directory's
   `dir_mask[14]` into the enable of a data gate's column clone; hold
   -7.2 ps at SS, -4.6 ps at TT and -15.7 ps at FF (30 endpoints) in all
   four modes. The flow repairs hold at global route, and the threshold ECO
-  repairs setup only.
+  repairs setup only. Hold by threshold swaps on the routed top
+  (`flow/common/eco_hold_vt.tcl`, in no stage) left 72 of 78 flow-mode
+  misses with 20 combinational swaps, and the session's worst slacks read
+  after swaps disagreed with its path reports (-715.65 against -79.8 ps),
+  so it is not used (top_hold_probe_1).
 - Clocks of the top (top_signoff_4): clock slew 220.8 ps at TT on 201 of
   9,818 clock pins against 60 ps, worst at the TAP's registers behind the
   tck tree's one-level star; port skew 68.5 ps at SS on 226 of 552 port
@@ -200,17 +222,17 @@ Open (each in `signoff/pending` with its figure):
   253.6 to 65.9 ps at SS and the nets over 60 ps from 88 to 1 (placement
   estimate), and at global route setup read -72.8 ps against -111.9 ps,
   with 9 overflow against 12 and hold +4.7 ps with 1,719 buffers against
-  +1.3 ps with 1,146 (top_clock_probe_1, top_grt_probe_2). Not routed.
+  +1.3 ps with 1,146 (top_clock_probe_1, top_grt_probe_2; make's chain gave
+  the same, top_cts_12 and top_grt_11). Their detailed route, top_route_8,
+  was stopped.
 - Electrical (top_signoff_4): 39 pins over the 320 ps slew limit at SS,
   worst 436 ps at the selector's `req_addr[7]` D pin, 183 um from its
   driver. A 120 um wire limit at global route took 4,539 buffers with no
   setup gain and was taken out again (top_grt_probe_3).
-- Flat timing over both levels (top_checks_4): func SS setup -79.8 ps;
-  capture and bist SS setup -87.2 ps (TNS -12.5 ns) from the TAP's
-  SCAN_CONFIG through the bank's SRAM bypass fanout, against the 1 ns
-  bound from tck into clk, a path that the bank's Liberty view gives only
-  325 ps of setup at its pin; hold -7.2 ps at SS and -15.7 ps at FF; flat
-  clock skew 304 ps at SS and 227 ps at FF.
+- Flat timing over both levels on top_signoff_4 and bank_signoff_9 with
+  the SDC of 20ca77d (flat_probe_scan_config_2): func, capture and bist SS
+  setup -79.8 ps on the functional path; hold -7.2 ps at SS and -15.7 ps at
+  FF; flat clock skew 304 ps at SS and 227 ps at FF (top_checks_4).
 - Scan wiring over 3%: the bank alone at 3.05% (bank_route_5 as
   bank_route_4), mostly the links from the north-edge scan pins across the
   north banks; 3.11% for the top with its banks (top_checks_4).
