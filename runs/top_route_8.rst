@@ -76,8 +76,19 @@ the global-route database over the 20 x 22 um above the bank's edge
 
 The box holds 61 of the tree's delay buffers, against 13 in its western
 neighbour; the clock slew changes raised the balance buffers from 370 to
-541 and sized shared ones up. The cause read from these figures is the
-crowding of delay chains and repair buffers at the bank's pin edge under
-the nets that cross the spine there. Keeping the balance chains out of the
-bands along the banks' pin edges, judged at global route by the congestion
-in that box, is open; no run has tried it.
+541 and sized shared ones up. The global route had flagged the same place:
+12 of the 15 gcells of its congestion report (top_grt_11) lie in the box or
+at its edge, all horizontal, for example::
+
+  violation type: Horizontal congestion
+    srcs: ... net:u_control.u_copy_path.column_merged\[890\] ... net:u_control.u_directory.g_group\[17\].g_copy\[3\].entry_clk ...
+    comment: capacity:25 usage:26 overflow:1
+    bbox = (265.0500, 116.8500) - (265.6200, 117.4200) on Layer -
+
+so the cause read from these figures is horizontal demand there: the copy
+path's ``column_merged`` nets and the directory's nets crossing the corner
+of the directory's box above the bank's pin edge, with the delay chains and
+repair buffers crowding the same rows. A remedy judged at global route by
+the overflow in that box (spreading that corner's cells, or keeping the
+balance chains out of the banks' pin-edge bands) is open; no run has tried
+it.

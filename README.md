@@ -199,9 +199,11 @@ Open (each in `signoff/pending` with its figure):
   top_route_8, was stopped in the detailed router: its violations gather in
   the box above bank 5's pin edge at x = 255 to 275 um, y = 95 to 125 um,
   where the same corner of the directory's box left top_route_7's one
-  violation and 19 of top_route_6's 23; that box holds 888 cells with 61 of
-  the tree's delay buffers (13 in its western neighbour). Keeping the
-  balance chains out of the banks' pin-edge bands has not been tried.
+  violation and 19 of top_route_6's 23. The global route flagged it: 12 of
+  its 15 congested gcells, all horizontal, on the copy path's
+  `column_merged` nets and the directory's, lie there (top_grt_11), and the
+  box holds 888 cells with 61 of the tree's delay buffers (13 in its
+  western neighbour). No remedy has been tried.
 - Timing of the top (top_signoff_4): func, capture and bist SS setup
   -79.8 ps on 11 endpoints (0.30 ns in all), from the directory's
   `dir_mask[14]` into the enable of a data gate's column clone; hold
