@@ -32,7 +32,7 @@ bist (20ca77d), flat timing over both levels reads the functional -79.8 ps
 in every at-speed mode (flat_probe_scan_config_2). The figures come from
 the commits that `runs/runs.csv` gives for each run, up to 20ca77d for
 top_route_8 and 90e95c1 for top_signoff_4; CI passed on a clean clone of
-08bd8d9.
+c356e56.
 
 ## Targets and results
 
