@@ -65,10 +65,15 @@ if {$mode eq "bist"} {
 }
 
 # DRIVERS AND LOADS
-# The timing views leave the clock port undriven, because the abstract would
-# count the driver's delay into every arc, and the top's tree drives it.
+# The timing views set no driving cell, because the abstract would count the
+# driver's delay into every arc. Their inputs get the transition of one point
+# of the views' slew axis (::BANK_VIEW_SLEW, ps, set by views.tcl), and the
+# clock port none, since the top's tree drives it.
 if {$mode eq "views"} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  if {![info exists ::BANK_VIEW_SLEW]} {
+    error "lfe_bank.sdc: views mode needs ::BANK_VIEW_SLEW"
+  }
+  set_input_transition $::BANK_VIEW_SLEW [all_inputs -no_clocks]
 } else {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }

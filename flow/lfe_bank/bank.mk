@@ -81,27 +81,45 @@ bank-redo-eco:
 
 # TIMING VIEWS
 # The LEF and a Liberty view for each corner, each corner in a session of its
-# own. bank-views-cts writes them from the clock tree, so that the top can
-# start before the bank is routed.
+# own. write_timing_model gives each input check one value, at the input
+# transition of its session, so every corner is written once for each point
+# of BANK_VIEW_SLEWS (ps), and view_tables.py joins them into a view whose
+# checks are tables over the input's transition, with the last point as the
+# inputs' max_transition. The top's repair then holds the wires into the
+# bank within the range that the view was timed for. bank-views-cts writes
+# the views from the clock tree, so that the top can start before the bank
+# is routed.
 BANK_VIEWS = $(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/lfe_bank/views.tcl)
+BANK_VIEW_SLEWS = 5 20 50 100 200 320
+BANK_VIEW_CORNERS = slow fast typ
+# bank_views SOURCE CORNERS: the sessions and the join for each corner
+define bank_views
+	for corner in $(2); do \
+	  for slew in $(BANK_VIEW_SLEWS); do \
+	    $(BANK_VIEWS) BANK_VIEW_SOURCE=$(1) CORNERS=$$corner BANK_VIEW_SLEW=$$slew \
+	      $$([ $$corner = slow ] && [ $$slew = $(firstword $(BANK_VIEW_SLEWS)) ] && echo BANK_VIEW_LEF=1) \
+	      RUN_LOG_NAME_STEM=views_$${corner}_$$slew || exit 1; \
+	  done; \
+	  python3 flow/lfe_bank/view_tables.py $(BANK_RESULTS)/lfe_bank_$$corner.lib \
+	    $(foreach s,$(BANK_VIEW_SLEWS),$(s)=$(BANK_RESULTS)/view_points/lfe_bank_$${corner}_$(s).lib) || exit 1; \
+	done
+endef
 
 # They are written again only when the content of the final database, its
-# parasitics, the script or the constraints changes, since the top's
+# parasitics, the scripts or the constraints changes, since the top's
 # synthesis and every later stage are redone when the views are newer.
-BANK_VIEW_INPUTS = $(addprefix $(BANK_RESULTS)/,6_final.odb 6_final.spef) flow/lfe_bank/views.tcl constraints/lfe_bank.sdc
+BANK_VIEW_INPUTS = $(addprefix $(BANK_RESULTS)/,6_final.odb 6_final.spef) flow/lfe_bank/views.tcl \
+  flow/lfe_bank/view_tables.py constraints/lfe_bank.sdc
 bank-views: bank-eco
-	inputs=$$(cat $(BANK_VIEW_INPUTS) | sha256sum | cut -d' ' -f1); \
+	inputs=$$( (cat $(BANK_VIEW_INPUTS); echo $(BANK_VIEW_SLEWS)) | sha256sum | cut -d' ' -f1); \
 	if [ "$$inputs" != "$$(cat $(BANK_RESULTS)/views.inputs 2>/dev/null)" ]; then \
 	  rm -f $(BANK_RESULTS)/views.inputs && \
-	  $(BANK_VIEWS) BANK_VIEW_SOURCE=6_final CORNERS=slow RUN_LOG_NAME_STEM=views_slow && \
-	  $(BANK_VIEWS) BANK_VIEW_SOURCE=6_final CORNERS=fast RUN_LOG_NAME_STEM=views_fast && \
-	  $(BANK_VIEWS) BANK_VIEW_SOURCE=6_final CORNERS=typ RUN_LOG_NAME_STEM=views_typ && \
+	  ( $(call bank_views,6_final,$(BANK_VIEW_CORNERS)) ) && \
 	  echo "$$inputs" > $(BANK_RESULTS)/views.inputs; \
 	fi
 
 bank-views-cts: bank-cts
-	$(BANK_VIEWS) BANK_VIEW_SOURCE=4_cts CORNERS=slow RUN_LOG_NAME_STEM=views_slow
-	$(BANK_VIEWS) BANK_VIEW_SOURCE=4_cts CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(call bank_views,4_cts,slow fast)
 
 bank-early: bank-placed
 	signoff run signoff/lfe_bank.toml --early $(BANK_WORK)/placed.odb
