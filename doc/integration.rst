@@ -15,6 +15,12 @@ Views
 views of ``burgos_lfe``. The views of ``lfe_bank`` are built for the top's own
 flow and are handed over with it.
 
+The bank's Liberty views give each setup and hold check of an input as a
+table over the input's transition from 5 to 320 ps, and each data input a
+max_transition of 320 ps, so a wire into the bank must be buffered within
+that range. From 5 to 320 ps a check at SS grows by 44 to 75 ps. The clock
+arcs are timed from the bank's own clock pin, since the top's tree drives it.
+
 ========== ================================================================
 view       contents
 ========== ================================================================

@@ -123,3 +123,5 @@ burgos_lfe,top_signoff_7,9cf2c7b,signoff,,,,,,,60203,signoff run on top_eco_rout
 burgos_lfe,top_checks_7,9cf2c7b,checks,-11.0,-12,1.4,,,,60203,make check-scan check-bist check-flat and check-targets on top_eco_route_2 with bank_route_5 (flat on top_signoff_7's folder): SCAN PASS (106 chains of 277 to 291); BIST PASS (TAP 9500 clk cycles; APB 2800); flat func capture and bist SS setup -11.0 ps (TNS -11.5 ps; 2 endpoints into bank 7 behind a slow wire to its pin) and hold passes in every run (1.4 ps SS; 2.0 ps FF; shift 3.0 ps FF); targets fail on scan wiring (bank 3.05%; top with banks 3.17%) bank skew 134.1 ps and flat skew 312.3 ps SS 187.1 ps FF; SLVT 3.1% of 188187 cells
 burgos_lfe,top_signoff_8,9cf2c7b,signoff,3.3,0,3.0,,0,8542,60203,SIGNOFF PASS on top_eco_route_2 with 29 passed (-j 8 --record; 55 minutes) after the stale pending rows of electrical and clocks were removed: slack in every mode and corner (setup +3.254 ps; hold +3.003 ps); electrical 25 of 25; clocks 44 of 44 (clock-pin slew under 60 ps at TT); routing lvs parasitics pass; drc 0 violations in 370 of 1848 windows (2983 s); IR and power pass
 burgos_lfe,top_eco_chain_1,ccb65ca,eco,3.3,0,3.0,,0,,60203,make top-eco-vt run whole on a copy of the build folder from the flow's filled database of top_route_9 (12 threads; 87 minutes): threshold ECO (107 swaps) sign-off ECO (126 7 1 swaps) routing ECO (first route session stopped on DRT-1231 at the same pin; second routed 21 nets to 0 violations in 7 iterations) and the sign-off ECO after it (14 3 swaps): every round chose the swaps of top_eco_close_1 and top_eco_route_2 and the final timing sessions read the same figures (SS setup 3.25 ps; FF hold 3.00 ps; no pin over 320 ps; clock pins worst 57.3 ps at TT)
+lfe_bank,bank_views_1,0984131,views,,,,,,,,make -o bank-eco bank-views on a copy of bank_route_5 (its final database and SPEF unchanged): 18 sessions of write_timing_model (slow fast typ at 5 20 50 100 200 320 ps of input transition; no driving cell) joined by view_tables.py into 3004 check tables and a 320 ps max_transition on 753 data inputs for each corner (4 minutes); LEF as before; at SS a pin's setup rises 44 to 75 ps (median 59) and its hold falls by as much from 5 to 320 ps
+burgos_lfe,top_views_probe_1,0984131,signoff,3.3,0,3.0,,,,60203,signoff run --only timing electrical (-j 4) on top_eco_route_2 with the views of bank_views_1: slack 75 of 75 as before (setup +3.254 ps SS; hold +3.003 ps FF); electrical fails on the bank pins' new limit in every mode (1330 pins over 320 ps at SS; 1089 TT; 937 FF; worst u_bank[3].u_bank/lkp_cpy_addr[4] 717.9 ps); clocks constrained exceptions sdc pass
