@@ -167,7 +167,8 @@ top-redo-eco-vt:
 	  ECO_SDC=$(abspath constraints/burgos_lfe.sdc)
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_vt_apply.tcl) RUN_LOG_NAME_STEM=eco_vt_apply ECO_VT_DB=6_1_fill.odb
 	$(MAKE) top-redo-eco-close
-	if [ -s $(TOP_WORK)/eco_close/route.plan ]; then \
+	test -f $(ROUTE_VIOLATIONS)
+	if [ -s $(TOP_WORK)/eco_close/route.plan ] || grep -q '^violation type:' $(ROUTE_VIOLATIONS); then \
 	  $(MAKE) top-redo-eco-route && $(TOP_ORFS) do-6_report && \
 	  $(MAKE) top-redo-eco-close ECO_CLOSE_NAME=eco_close_routed; \
 	fi
@@ -184,15 +185,21 @@ top-redo-eco-vt:
 # Where the router stops on a pin without an access point (DRT-1231), that
 # pin joins eco_close/route.ripup and the route runs again in a new session,
 # up to four times.
+ROUTE_VIOLATIONS = $(TOP_WORK)/reports/5_route_drc.rpt
 top-redo-eco-route:
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco_route \
-	  ECO_SDC=$(abspath constraints/burgos_lfe.sdc) ECO_HOLD=0 ECO_EDITS=$(abspath flow/common/eco_route_edits.tcl) \
-	  ECO_ROUTE_PLAN=$(TOP_WORK)/eco_close/route.plan ECO_ROUTE_DB=6_1_fill_eco.odb
+	if [ -s $(TOP_WORK)/eco_close/route.plan ]; then \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco_route \
+	    ECO_SDC=$(abspath constraints/burgos_lfe.sdc) ECO_HOLD=0 ECO_EDITS=$(abspath flow/common/eco_route_edits.tcl) \
+	    ECO_ROUTE_PLAN=$(TOP_WORK)/eco_close/route.plan ECO_ROUTE_DB=6_1_fill_eco.odb; \
+	else \
+	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_eco.odb && \
+	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_1_fill_eco.sdc; \
+	fi
 	rm -f $(TOP_WORK)/eco_close/route.ripup; \
 	for try in 1 2 3 4 5; do \
 	  if $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/common/eco_route_fresh.tcl) \
 	       RUN_LOG_NAME_STEM=eco_route_fresh_$$try ECO_ROUTE_DB=6_1_fill_eco.odb \
-	       ECO_RIPUP_FILE=$(TOP_WORK)/eco_close/route.ripup; then exit 0; fi; \
+	       ECO_RIPUP_FILE=$(TOP_WORK)/eco_close/route.ripup ECO_ROUTE_VIOLATIONS=$(ROUTE_VIOLATIONS); then exit 0; fi; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
 	    $(TOP_WORK)/logs/eco_route_fresh_$$try.log | tail -n 1); \
 	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(TOP_WORK)/eco_close/route.ripup 2>/dev/null; then exit 1; fi; \

@@ -33,6 +33,46 @@ if {[file exists $::env(ECO_RIPUP_FILE)]} {
   }
   close $f
 }
+# NETS IN VIOLATION
+# The route stage's router is bounded at 15 iterations and can end with a
+# few violations (top_route_10 kept 11 until its last iteration). The signal
+# nets named in its report lose their wires too, a clock net only where no
+# data net shares the violation, and are routed again here.
+if {[info exists ::env(ECO_ROUTE_VIOLATIONS)] && $::env(ECO_ROUTE_VIOLATIONS) ne ""} {
+  set f [open $::env(ECO_ROUTE_VIOLATIONS)]
+  set report [read $f]
+  close $f
+  set taken 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line - sources]} continue
+    set data {}
+    set clocks {}
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {![string match net:* $source]} continue
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco_route_fresh: no net $name from the violation report"
+      }
+      if {[$net isSpecial]} continue
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clocks $net
+      } else {
+        lappend data $net
+      }
+    }
+    foreach net [expr {[llength $data] ? $data : $clocks}] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr ripped
+        incr taken
+        puts "eco_route_fresh: [$net getName] in the route stage's violations loses its wires"
+      }
+    }
+  }
+  puts "eco_route_fresh: $taken nets taken from [regexp -all -line {^\s*violation type:} $report] violations of the route stage"
+}
+
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
