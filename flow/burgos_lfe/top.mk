@@ -170,7 +170,12 @@ top-redo-eco-vt:
 	test -f $(ROUTE_VIOLATIONS)
 	if [ -s $(TOP_WORK)/eco_close/route.plan ] || grep -q '^violation type:' $(ROUTE_VIOLATIONS); then \
 	  $(MAKE) top-redo-eco-route && $(TOP_ORFS) do-6_report && \
-	  $(MAKE) top-redo-eco-close ECO_CLOSE_NAME=eco_close_routed; \
+	  $(MAKE) top-redo-eco-close ECO_CLOSE_NAME=eco_close_routed && \
+	  if [ -s $(TOP_WORK)/eco_close_routed/route.plan ]; then \
+	    $(MAKE) top-redo-eco-route ECO_ROUTE_FROM=eco_close_routed ECO_ROUTE_LOG=eco_route_2 ROUTE_VIOLATIONS= && \
+	    $(TOP_ORFS) do-6_report && \
+	    $(MAKE) top-redo-eco-close ECO_CLOSE_NAME=eco_close_routed_2; \
+	  fi; \
 	fi
 	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds
@@ -184,27 +189,32 @@ top-redo-eco-vt:
 # The detailed route runs in a session of its own (eco_route_fresh.tcl).
 # Where the router stops on a pin without an access point (DRT-1231), that
 # pin joins eco_close/route.ripup and the route runs again in a new session,
-# up to four times.
+# up to four times. A buffer can leave one of the loads that stay on its
+# driver over the limit (a clock pin at 63.9 ps in top_eco_route_3), so
+# the routed sign-off ECO's own plan gets a second pass (eco_route_2) and
+# the sign-off ECO once more after it (eco_close_routed_2).
 ROUTE_VIOLATIONS = $(TOP_WORK)/reports/5_route_drc.rpt
+ECO_ROUTE_FROM = eco_close
+ECO_ROUTE_LOG = eco_route
 top-redo-eco-route:
-	if [ -s $(TOP_WORK)/eco_close/route.plan ]; then \
-	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco_route \
+	if [ -s $(TOP_WORK)/$(ECO_ROUTE_FROM)/route.plan ]; then \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=$(ECO_ROUTE_LOG) \
 	    ECO_SDC=$(abspath constraints/burgos_lfe.sdc) ECO_HOLD=0 ECO_EDITS=$(abspath flow/common/eco_route_edits.tcl) \
-	    ECO_ROUTE_PLAN=$(TOP_WORK)/eco_close/route.plan ECO_ROUTE_DB=6_1_fill_eco.odb; \
+	    ECO_ROUTE_PLAN=$(TOP_WORK)/$(ECO_ROUTE_FROM)/route.plan ECO_ROUTE_DB=6_1_fill_eco.odb; \
 	else \
 	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_eco.odb && \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_1_fill_eco.sdc; \
 	fi
-	rm -f $(TOP_WORK)/eco_close/route.ripup; \
+	rm -f $(TOP_WORK)/$(ECO_ROUTE_FROM)/route.ripup; \
 	for try in 1 2 3 4 5; do \
 	  if $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/common/eco_route_fresh.tcl) \
-	       RUN_LOG_NAME_STEM=eco_route_fresh_$$try ECO_ROUTE_DB=6_1_fill_eco.odb \
-	       ECO_RIPUP_FILE=$(TOP_WORK)/eco_close/route.ripup ECO_ROUTE_VIOLATIONS=$(ROUTE_VIOLATIONS); then exit 0; fi; \
+	       RUN_LOG_NAME_STEM=$(ECO_ROUTE_LOG)_fresh_$$try ECO_ROUTE_DB=6_1_fill_eco.odb \
+	       ECO_RIPUP_FILE=$(TOP_WORK)/$(ECO_ROUTE_FROM)/route.ripup ECO_ROUTE_VIOLATIONS=$(ROUTE_VIOLATIONS); then exit 0; fi; \
 	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' \
-	    $(TOP_WORK)/logs/eco_route_fresh_$$try.log | tail -n 1); \
-	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(TOP_WORK)/eco_close/route.ripup 2>/dev/null; then exit 1; fi; \
+	    $(TOP_WORK)/logs/$(ECO_ROUTE_LOG)_fresh_$$try.log | tail -n 1); \
+	  if [ -z "$$pin" ] || grep -qxF "$$pin" $(TOP_WORK)/$(ECO_ROUTE_FROM)/route.ripup 2>/dev/null; then exit 1; fi; \
 	  echo "eco_route: no access to $$pin; its net is routed again"; \
-	  echo "$$pin" >> $(TOP_WORK)/eco_close/route.ripup; \
+	  echo "$$pin" >> $(TOP_WORK)/$(ECO_ROUTE_FROM)/route.ripup; \
 	done; exit 1
 
 # The sign-off ECO alone on the filled database as it stands; its timing and

@@ -37,7 +37,15 @@ foreach inst [$eco_block getInsts] {
     lappend eco_locked $inst
   }
 }
+# A second pass counts on from the first pass's highest buffer number, so
+# that the name prefixes of the two passes differ.
 set eco_count 0
+foreach inst [$eco_block getInsts] {
+  if {[regexp {^eco_slew_([0-9]+)$} [$inst getName] - index] && $index > $eco_count} {
+    set eco_count $index
+  }
+}
+set eco_first $eco_count
 foreach item $eco_items {
   if {[string trim $item] eq ""} continue
   if {[llength $item] < 3} {
@@ -91,7 +99,7 @@ foreach item $eco_items {
     -location $location -buffer_name eco_slew_$eco_count -net_name eco_slew_net_$eco_count
   puts "eco_route_edits: $kind net [$net getName]: $cell eco_slew_$eco_count at $location um drives [llength $pins] of its loads"
 }
-if {$eco_count == 0} {
+if {$eco_count == $eco_first} {
   error "eco_route_edits: the plan lists no net"
 }
 foreach inst $eco_locked {
