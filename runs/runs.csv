@@ -125,3 +125,9 @@ burgos_lfe,top_signoff_8,9cf2c7b,signoff,3.3,0,3.0,,0,8542,60203,SIGNOFF PASS on
 burgos_lfe,top_eco_chain_1,ccb65ca,eco,3.3,0,3.0,,0,,60203,make top-eco-vt run whole on a copy of the build folder from the flow's filled database of top_route_9 (12 threads; 87 minutes): threshold ECO (107 swaps) sign-off ECO (126 7 1 swaps) routing ECO (first route session stopped on DRT-1231 at the same pin; second routed 21 nets to 0 violations in 7 iterations) and the sign-off ECO after it (14 3 swaps): every round chose the swaps of top_eco_close_1 and top_eco_route_2 and the final timing sessions read the same figures (SS setup 3.25 ps; FF hold 3.00 ps; no pin over 320 ps; clock pins worst 57.3 ps at TT)
 lfe_bank,bank_views_1,0984131,views,,,,,,,,make -o bank-eco bank-views on a copy of bank_route_5 (its final database and SPEF unchanged): 18 sessions of write_timing_model (slow fast typ at 5 20 50 100 200 320 ps of input transition; no driving cell) joined by view_tables.py into 3004 check tables and a 320 ps max_transition on 753 data inputs for each corner (4 minutes); LEF as before; at SS a pin's setup rises 44 to 75 ps (median 59) and its hold falls by as much from 5 to 320 ps
 burgos_lfe,top_views_probe_1,0984131,signoff,3.3,0,3.0,,,,60203,signoff run --only timing electrical (-j 4) on top_eco_route_2 with the views of bank_views_1: slack 75 of 75 as before (setup +3.254 ps SS; hold +3.003 ps FF); electrical fails on the bank pins' new limit in every mode (1330 pins over 320 ps at SS; 1089 TT; 937 FF; worst u_bank[3].u_bank/lkp_cpy_addr[4] 717.9 ps); clocks constrained exceptions sdc pass
+burgos_lfe,top_grt_15,0984131,grt,-47.4,-2038,5.0,0,,,,the top rebuilt from synthesis on the views of bank_views_1 in its own build folder (make top-route; synthesis to global route 44 minutes): placement repair found 45 slew misses (41 in top_place_11); global route 0 overflow (demand 2643914); 526 buffers on 286 nets for slew and capacitance (472 on 439); setup repair from -212.1 ps on 1806 endpoints to -47.4 ps (-150.5 on 1193 to -47.6 in top_grt_14) and TNS -2038 ps (-517) on 348 endpoints (148); hold +5.0 ps with 855 buffers (878)
+burgos_lfe,top_route_10,0984131,drt,-30.4,-98,,0,0,,,detailed route of top_grt_15 (12 threads; 96 minutes at 829% CPU; peak 22.9 GB): 34955 7823 6000 436 60 45 27 28 19 13 12 11 11 11 0 violations after iterations 0 to 14 (the 13 of the router's report after iteration 10 lay at x = 270 to 290 um and y = 118 to 164 um; 6 of them spacing to the supply straps); wire 1530886 um; 879591 vias; flow-mode slack on the extracted route -30.4 ps on 16 endpoints (TNS -97.9 ps)
+lfe_bank,bank_signoff_11,bdacaa7,signoff,5.8,0,9.8,0,0,2300,15998,SIGNOFF PASS on bank_route_5 with the SDC of 0984131 (views mode without a driving cell; the other modes unchanged) (27 passed; -j 3 --record; 21 minutes): setup +5.821 ps; hold +9.794 ps; electrical 25 of 25; clocks 20 of 20; drc lvs ir pass; recorded figures unchanged
+burgos_lfe,top_eco_route_3,bdacaa7,eco,5.4,0,3.0,,0,,,make top-eco-vt in make's chain on top_route_10 (12 threads; 70 minutes): threshold ECO 120 swaps (flow mode -30.4 to -3.7 ps); sign-off ECO rounds of 116 12 and 6 swaps (SS setup -3.67 to +2.27 ps; FF hold -5.21 to +2.99 ps; slew over 320 ps at SS from 10 pins to 1; no bank pin over 320 ps at any corner (worst 279.7 ps at SS); clock pins over 60 ps at TT from 35 to 28); routing ECO of 10 buffers (8 on directory and write clock gates; 2 data) and 20 nets routed to 0 violations in 6 iterations (371 47 39 24 3 3 0; 31.7 minutes); sign-off ECO after it 7 swaps: SS setup +5.43 ps; FF hold +3.00 ps; no pin over 320 ps; one clock pin over 60 ps at TT (63.9 ps on u_directory.g_group[41].g_copy[1].value[0] CLK; its SLVT ICGx8DC keeps the loads that the ECO's buffer did not take)
+burgos_lfe,top_eco_route_4,2d2d6dc,eco,5.4,0,3.0,,0,,,second routing ECO pass on top_eco_route_3 (make top-redo-eco-route ECO_ROUTE_FROM=eco_close_routed ECO_ROUTE_LOG=eco_route_2 then the final report top-redo-eco-close ECO_CLOSE_NAME=eco_close_routed_2 the final report and the GDS one by one; 12 threads; 64 minutes): one BUFx12f_SL for the clock pin at 63.9 ps; 2 nets routed to 0 violations in 4 iterations (19 1 1 0; 32.2 minutes); sign-off ECO 1 swap (FF hold +0.09 to +3.00 ps): SS setup +5.43 ps; no pin over 320 ps (worst 314.9 ps at SS); no bank pin over 320 ps (worst 279.7 ps); clock pins worst 57.4 ps at TT
+burgos_lfe,top_checks_8,2d2d6dc,checks,5.3,0,-1.2,,,,61572,make check-scan check-bist check-flat and check-targets on top_eco_route_4 with bank_route_5 (flat and targets on top_signoff_9's folder once its parasitics passed): SCAN PASS (106 chains of 277 to 291); BIST PASS (TAP 9500 clk cycles; APB 2800); flat setup passes in every run (SS +5.3 ps in func capture and bist; shift +377.9 ps) and FF hold fails (-1.2 ps on 2 endpoints in func capture and bist; -0.1 ps on 1 in shift; top scan_in ports into bank 6's chains); targets fail on scan wiring (bank 3.05%; top with banks 3.17%) bank skew 134.1 ps and flat skew 333.6 ps SS 205.9 ps FF; SLVT 3.1% of 189556 cells (top alone 9.6% of 61572)

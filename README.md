@@ -13,26 +13,30 @@ IEEE 1149.1 TAP and full scan.
 
 ![The routed bank lfe_bank, run bank_route_3](runs/lfe_bank_route_3.png)
 
-![The routed top burgos_lfe after its ECOs, run top_eco_route_2](runs/top_eco_route_2.png)
+![The routed top burgos_lfe after its ECOs, run top_eco_route_4](runs/top_eco_route_4.png)
 
-Both levels pass the sign-off command. The bank passes (SIGNOFF PASS,
-bank_signoff_10 on bank_route_5), and so does the top, on the current RTL,
-in a whole run in every mode (SIGNOFF PASS with 29 checks, top_signoff_8
-on top_eco_route_2): setup +3.3 ps at SS and hold +3.0 ps at FF, no pin
-over its slew limit, no clock pin over 60 ps, and sign-off's DRC (on the
-deck's 370 of 1,848 windows), LVS and routing checks pass.
-The top was routed with no violation (top_route_9) and closed by the
-sign-off ECO of `make top-eco-vt`: threshold swaps chosen from timing of
-one corner and mode at a time, which reads sign-off's own figures, and a
-routing ECO that buffers the ten long wires that swaps could not bring
-under their limits, routed again in 27 minutes to no violation
-(top_eco_close_1, top_eco_route_2, runs/top_eco_close_1.rst). Three of
-the project's own targets, which the command does not measure, are still
-missed and listed in `signoff/pending`: flat timing over both levels
-(setup -11.0 ps at SS on two endpoints into bank 7, behind a top wire that
-reaches the bank's pin slowly, since the bank's views set no slew limit on
-their pins), scan wiring (3.05% in the bank, 3.17% with the top) and clock
-skew (134 ps in the bank, 312 ps flat) (top_checks_7).
+The bank passes the sign-off command (SIGNOFF PASS, bank_signoff_11 on
+bank_route_5). Its timing views give each input check as a table over the
+input's transition from 5 to 320 ps, with 320 ps as each data input's
+limit, and are written without a driving cell (bank_views_1,
+runs/bank_views_1.rst). The earlier views held every check at about 15 ps
+and set no limit, so the top reached 1,330 bank pins at up to 718 ps and
+flat timing read setup -11.0 ps into bank 7 where the top's sign-off read
++3.3 ps (top_checks_7, top_views_probe_1). The top was rebuilt from
+synthesis on the new views (top_grt_15, top_route_10) and closed by the
+ECO stage of `make top-eco-vt`, whose routing ECO now takes a second pass
+(top_eco_route_3, top_eco_route_4): its own timing sessions read setup
++5.4 ps at SS, hold +3.0 ps at FF, no pin over its limit and no clock pin
+over 60 ps. Its whole sign-off run (top_signoff_9) had passed each of the
+21 groups it had finished when this commit was made, slack (75 of 75),
+electrical (25 of 25), LVS, IR and mutants among them, and was still
+running DRC, routing and clocks, so the top is not yet signed off on the
+new views. Flat timing now passes setup in every
+run (+5.3 ps at SS) and misses hold at FF by 1.2 ps on two scan inputs
+that feed bank 6's chains directly (top_checks_8). Scan wiring (3.05% in
+the bank, 3.17% with the top) and clock skew (134 ps in the bank,
+334 ps flat) are still missed, and with flat hold stand in
+`signoff/pending`.
 
 The route before, top_route_8, stalled in the detailed router above bank
 5's pin edge. The cause was the spine's worst cut: at x = 275 um 2,487
@@ -51,7 +55,9 @@ TNS -0.56 ns (from -5.46 ns) in the flow's mode and 878 hold buffers
 (1,719) (top_grt_14), and the detailed router ends with no violation after
 its ninth iteration in 48 minutes (top_route_9, runs/top_route_9.rst). The
 figures come from the commits that `runs/runs.csv` gives for each run:
-1b254f5 for top_grt_14, top_route_9 and top_eco_vt_4, 3af0b45 for
+0984131 for bank_views_1, top_views_probe_1, top_grt_15 and
+top_route_10, bdacaa7 for top_eco_route_3 and bank_signoff_11, 2d2d6dc
+for top_eco_route_4, top_signoff_9 and top_checks_8, 1b254f5 for top_grt_14, top_route_9 and top_eco_vt_4, 3af0b45 for
 top_eco_close_1, top_signoff_6 and top_checks_6, 9cf2c7b for
 top_eco_route_2 and top_checks_7, the same files with two stale pending
 rows removed for top_signoff_8, d54504d for
@@ -69,23 +75,23 @@ free_race_mutants the same run with the bench that adds `free_race`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +5.8 ps (SS), hold +9.8 ps (FF), extracted | bank_route_5, bank_signoff_9 |
-| clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted, every mode: setup +3.3 ps at SS, hold +3.0 ps at FF (-3.9 and -4.3 ps before the sign-off ECO, top_signoff_5); flat over both levels setup -11.0 ps at SS on 2 endpoints into bank 7 (fails), hold +1.4 ps | top_signoff_8, top_checks_7 |
+| clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +5.8 ps (SS), hold +9.8 ps (FF), extracted | bank_route_5, bank_signoff_11 |
+| clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted, every mode, on the bank's slew-indexed views: setup +5.4 ps at SS, hold +3.0 ps at FF; flat over both levels setup +5.3 ps at SS (passes) and hold -1.2 ps at FF on 2 endpoints, scan inputs into bank 6 (fails; -0.1 ps in shift) | top_signoff_9, top_checks_8 |
 | throughput | 2 lookups a cycle | 2.000 | bench `workload` |
 | latency | at most 14, equal from every bank | 12 from every bank | bench `workload` |
-| cells | about 177,000 | 188,187 routed (top 60,203 and 8 banks of 15,998, taps and fill apart); synthesis 44,466 top, 11,147 bank | top_checks_7, bank_signoff_9 |
+| cells | about 177,000 | 189,556 routed (top 61,572 and 8 banks of 15,998, taps and fill apart); synthesis 44,466 top, 11,147 bank | top_checks_8, bank_signoff_11 |
 | SRAMs | 32 | 32 (4 a bank, 8 banks) | |
 | bank utilization | 54% | 54.2% routed | bank_route_5 |
 | outline | near 2.5:1 | 654.4 x 271.8 um, 2.41 | top_place_10 |
 | channels | at most 12 um | widest 11.7 um (west edge) | top_cts_1 |
-| chains | at most 320 flops, within 5% | 106 chains of 277 to 291 flops (4.8%), every bank chain on a top chain | top_checks_7 |
-| scan wiring | at most 3% of wire | bank 3.05% routed (fails); top with banks 3.17% routed (fails) | bank_route_5, top_checks_7 |
-| SLVT | at most 25% of cells | 3.1% of all 188,187 cells (5,808, all in the top; bank 0%) | top_checks_7 |
-| clock skew | at most 100 ps | bank 134.1 ps at SS with its SRAM pins (fails); flat 312.3 ps at SS and 187.1 ps at FF (fails) | bank_route_5, top_checks_7 |
+| chains | at most 320 flops, within 5% | 106 chains of 277 to 291 flops (4.8%), every bank chain on a top chain | top_checks_8 |
+| scan wiring | at most 3% of wire | bank 3.05% routed (fails); top with banks 3.17% routed (fails) | bank_route_5, top_checks_8 |
+| SLVT | at most 25% of cells | 3.1% of all 189,556 cells (5,913, all in the top; bank 0%) | top_checks_8 |
+| clock skew | at most 100 ps | bank 134.1 ps at SS with its SRAM pins (fails); flat 333.6 ps at SS and 205.9 ps at FF (fails) | bank_route_5, top_checks_8 |
 | static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top 1.17% (sign-off ir check) | bank_signoff_9, top_signoff_5 (ir passes in top_signoff_6) |
-| routing | DRC-clean GDS | bank clean; top 0 router violations after the routing ECO and 0 DRC violations in the deck's 370 of 1,848 windows | bank_route_5, top_eco_route_2, top_signoff_8 |
-| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles from the TAP, 2,800 from APB, on the final netlists of top_eco_route_2 and bank_route_5; stuck SRAMs found (BIST PASS) | top_checks_7 |
-| scan shift | every chain | 106 chains shift through on the final netlists (SCAN PASS) | top_checks_7 |
+| routing | DRC-clean GDS | bank clean; rebuilt top 0 router violations after the route and both routing ECO passes, its sign-off DRC running at this commit; the top before, 0 DRC violations in the deck's 370 of 1,848 windows | bank_route_5, top_route_10, top_eco_route_4, top_signoff_8 |
+| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles from the TAP, 2,800 from APB, on the final netlists of top_eco_route_4 and bank_route_5; stuck SRAMs found (BIST PASS) | top_checks_8 |
+| scan shift | every chain | 106 chains shift through on the final netlists (SCAN PASS) | top_checks_8 |
 | mutants | 85% and 70% | top 29 of 30, 18 of 20; bank 30 of 30, 20 of 20 | test_top_s3, bank_route_3 |
 | coverage | 90% lines and branches | top 96.8% and 93.1%; bank 100% and 100% | test_top_s3, bank_route_3 |
 
@@ -259,24 +265,42 @@ Closed:
   by one on a copy of the build folder, and the chain run whole from the
   flow's filled database chose the same swaps in every round and ended at
   the same figures (top_eco_chain_1, 87 minutes).
-- Sign-off of the top: SIGNOFF PASS in a whole run in every mode
-  (top_signoff_8), with clocks and electrical passing since the routing
-  ECO.
+- Sign-off of the top on the bank views of that time: SIGNOFF PASS in a
+  whole run in every mode (top_signoff_8 on top_eco_route_2), with clocks
+  and electrical passing since the routing ECO.
+
+- Bank timing views over the input's transition (0984131,
+  runs/bank_views_1.rst): every corner written in six sessions at 5 to
+  320 ps of input transition without a driving cell, and joined by
+  `flow/lfe_bank/view_tables.py` into check tables, with 320 ps as each
+  data input's max_transition. The join stops on any difference outside
+  the check values. The old routed top then failed sign-off's electrical
+  check on 1,330 bank pins (top_views_probe_1), and the top rebuilt on the
+  views has none over 320 ps (worst 279.7 ps at SS, top_eco_route_4).
+- The routing ECO routes again any net that the route stage's bounded
+  router leaves in violation (bdacaa7), and takes a second pass on the
+  routed sign-off ECO's own plan (2d2d6dc): one clock pin at 63.9 ps at TT
+  after the first pass (top_eco_route_3) came to 57.4 ps worst with one
+  more buffer (top_eco_route_4).
+- The top rebuilt from synthesis on those views: global route without
+  overflow (setup -47.4 ps, TNS -2.04 ns in the flow's mode, 855 hold
+  buffers, top_grt_15), detailed route to no violation in 15 iterations
+  and 96 minutes (top_route_10), and `make top-eco-vt` to setup +5.4 ps at
+  SS and hold +3.0 ps at FF (top_eco_route_3, top_eco_route_4). SCAN PASS
+  and BIST PASS on its final netlists (top_checks_8).
 
 Open (each in `signoff/pending` with its figure):
 
-- Flat timing over both levels on top_eco_route_2 and bank_route_5
-  (top_checks_7): func, capture and bist SS setup -11.0 ps on two
-  endpoints (TNS -11.5 ps), `u_spine_req.g_key[0].key_q[31]` into bank 7's
-  `u_issue.input_key[31]`; hold passes in every run. The top's wire reaches
-  the bank pin so slowly that the bank's first hold buffer takes 266 ps:
-  the bank's views set no slew limit on its pins, so neither the top's
-  repair nor sign-off's electrical check holds those wires to 320 ps (up
-  to 717.9 ps at SS on `u_bank[3].u_bank/lkp_cpy_addr[4]`; 1,330 bank
-  input pins on 669 nets over 320 ps, as the sign-off ECO's sessions
-  report them, top_eco_route_2). A slew limit on the bank's pins, in its
-  views or the top's SDC, needs the top rebuilt from placement. Flat clock
-  skew 312.3 ps at SS and 187.1 ps at FF (top_checks_7).
+- Flat timing over both levels on top_eco_route_4 and bank_route_5
+  (top_checks_8): setup passes in every run (+5.3 ps at SS), and hold
+  misses at FF by 1.2 ps in func, capture and bist on two endpoints and by
+  0.1 ps in shift on one. Each is a top `scan_in` port that feeds a chain
+  of bank 6 through one buffer (`scan_in[61]` into
+  `u_write_buffer.write_data[392]` SI), where the top's sign-off on the
+  bank's views reads at least +3.0 ps. The cause is not yet shown. A
+  likely one is the bank's own OCV on its clock tree, which flat timing
+  derates and the view's single check per transition may not. Flat clock
+  skew 333.6 ps at SS and 205.9 ps at FF (top_checks_8).
 - The spine's worst cut after the result-lane change still carries 2,220
   nets at x = 275 um against the plan's 1,280: the hash's group select
   (110), the banks' BIST failing addresses (107), the directory (65) and
@@ -284,10 +308,10 @@ Open (each in `signoff/pending` with its figure):
   (top_cut_probe_2).
 - Scan wiring over 3%: the bank alone at 3.05% (bank_route_5 as
   bank_route_4), mostly the links from the north-edge scan pins across the
-  north banks; 3.17% for the top with its banks (top_checks_7).
+  north banks; 3.17% for the top with its banks (top_checks_8).
 - The bank's clock skew of 134 ps at SS against 100 ps, between its SRAM
   clock pins at 141 ps and flops up to 275 ps (targets script, bank_route_4;
-  134.1 ps in top_checks_7).
+  134.1 ps in top_checks_8).
 
 ## Building and testing
 
