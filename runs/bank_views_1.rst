@@ -122,3 +122,23 @@ most wires deliver and so more pessimistic, which hid a gap of this size. The ca
 gap has not been traced. A likely one is the 5% OCV on the bank's own
 clock tree, which flat timing applies and a view's single value per
 transition may leave out. It stays open.
+
+Sign-off
+--------
+
+Sign-off's whole run on the rebuilt top passed in every mode
+(top_signoff_9, -j 9, 55 minutes)::
+
+  PASS  electrical   25 of 25 items passed, 671 s
+  PASS  slack        75 of 75 items passed, 685 s
+  PASS  clocks       44 of 44 items passed, 1919 s
+  PASS  drc          3 of 3 items passed, 3300 s
+  SIGNOFF PASS burgos_lfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  run                      setup SS    hold FF    bank pins over 320 ps   electrical
+  top_signoff_8 (old)      +3.254 ps   +3.003 ps  1,330 (not checked)     25 of 25
+  top_views_probe_1 (old)  +3.254 ps   +3.003 ps  1,330                   13 of 25
+  top_signoff_9 (rebuilt)  +5.433 ps   +2.995 ps  0                       25 of 25
+
+The deck ran on 370 of the die's 1,848 windows, as in every top run
+before. Flat hold at FF and the skew and scan-wiring targets stay open.

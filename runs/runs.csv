@@ -131,3 +131,4 @@ lfe_bank,bank_signoff_11,bdacaa7,signoff,5.8,0,9.8,0,0,2300,15998,SIGNOFF PASS o
 burgos_lfe,top_eco_route_3,bdacaa7,eco,5.4,0,3.0,,0,,,make top-eco-vt in make's chain on top_route_10 (12 threads; 70 minutes): threshold ECO 120 swaps (flow mode -30.4 to -3.7 ps); sign-off ECO rounds of 116 12 and 6 swaps (SS setup -3.67 to +2.27 ps; FF hold -5.21 to +2.99 ps; slew over 320 ps at SS from 10 pins to 1; no bank pin over 320 ps at any corner (worst 279.7 ps at SS); clock pins over 60 ps at TT from 35 to 28); routing ECO of 10 buffers (8 on directory and write clock gates; 2 data) and 20 nets routed to 0 violations in 6 iterations (371 47 39 24 3 3 0; 31.7 minutes); sign-off ECO after it 7 swaps: SS setup +5.43 ps; FF hold +3.00 ps; no pin over 320 ps; one clock pin over 60 ps at TT (63.9 ps on u_directory.g_group[41].g_copy[1].value[0] CLK; its SLVT ICGx8DC keeps the loads that the ECO's buffer did not take)
 burgos_lfe,top_eco_route_4,2d2d6dc,eco,5.4,0,3.0,,0,,,second routing ECO pass on top_eco_route_3 (make top-redo-eco-route ECO_ROUTE_FROM=eco_close_routed ECO_ROUTE_LOG=eco_route_2 then the final report top-redo-eco-close ECO_CLOSE_NAME=eco_close_routed_2 the final report and the GDS one by one; 12 threads; 64 minutes): one BUFx12f_SL for the clock pin at 63.9 ps; 2 nets routed to 0 violations in 4 iterations (19 1 1 0; 32.2 minutes); sign-off ECO 1 swap (FF hold +0.09 to +3.00 ps): SS setup +5.43 ps; no pin over 320 ps (worst 314.9 ps at SS); no bank pin over 320 ps (worst 279.7 ps); clock pins worst 57.4 ps at TT
 burgos_lfe,top_checks_8,2d2d6dc,checks,5.3,0,-1.2,,,,61572,make check-scan check-bist check-flat and check-targets on top_eco_route_4 with bank_route_5 (flat and targets on top_signoff_9's folder once its parasitics passed): SCAN PASS (106 chains of 277 to 291); BIST PASS (TAP 9500 clk cycles; APB 2800); flat setup passes in every run (SS +5.3 ps in func capture and bist; shift +377.9 ps) and FF hold fails (-1.2 ps on 2 endpoints in func capture and bist; -0.1 ps on 1 in shift; top scan_in ports into bank 6's chains); targets fail on scan wiring (bank 3.05%; top with banks 3.17%) bank skew 134.1 ps and flat skew 333.6 ps SS 205.9 ps FF; SLVT 3.1% of 189556 cells (top alone 9.6% of 61572)
+burgos_lfe,top_signoff_9,2d2d6dc,signoff,5.4,0,3.0,,0,8670,61572,SIGNOFF PASS on top_eco_route_4 with 29 passed (-j 9 --record; 55 minutes) on the views of bank_views_1 and bank_signoff_11: slack in every mode and corner (setup +5.433 ps SS; hold +2.995 ps FF); electrical 25 of 25 (no bank pin over its 320 ps limit); clocks 44 of 44; routing lvs parasitics pass; drc 0 violations in 370 of 1848 windows (3300 s); IR 1.17% (VSS; VDD 0.98%); power 115.6 mW

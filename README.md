@@ -27,11 +27,11 @@ synthesis on the new views (top_grt_15, top_route_10) and closed by the
 ECO stage of `make top-eco-vt`, whose routing ECO now takes a second pass
 (top_eco_route_3, top_eco_route_4): its own timing sessions read setup
 +5.4 ps at SS, hold +3.0 ps at FF, no pin over its limit and no clock pin
-over 60 ps. Its whole sign-off run (top_signoff_9) had passed each of the
-21 groups it had finished when this commit was made, slack (75 of 75),
-electrical (25 of 25), LVS, IR and mutants among them, and was still
-running DRC, routing and clocks, so the top is not yet signed off on the
-new views. Flat timing now passes setup in every
+over 60 ps. Both levels pass the sign-off command on the current RTL and
+views: the top in a whole run in every mode (SIGNOFF PASS with 29 checks,
+top_signoff_9 on top_eco_route_4), with setup +5.4 ps at SS, hold +3.0 ps
+at FF, no pin over its limit, and sign-off's DRC (on the deck's 370 of
+1,848 windows), LVS and routing checks passing. Flat timing now passes setup in every
 run (+5.3 ps at SS) and misses hold at FF by 1.2 ps on two scan inputs
 that feed bank 6's chains directly (top_checks_8). Scan wiring (3.05% in
 the bank, 3.17% with the top) and clock skew (134 ps in the bank,
@@ -88,8 +88,8 @@ free_race_mutants the same run with the bench that adds `free_race`.
 | scan wiring | at most 3% of wire | bank 3.05% routed (fails); top with banks 3.17% routed (fails) | bank_route_5, top_checks_8 |
 | SLVT | at most 25% of cells | 3.1% of all 189,556 cells (5,913, all in the top; bank 0%) | top_checks_8 |
 | clock skew | at most 100 ps | bank 134.1 ps at SS with its SRAM pins (fails); flat 333.6 ps at SS and 205.9 ps at FF (fails) | bank_route_5, top_checks_8 |
-| static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top 1.17% (sign-off ir check) | bank_signoff_9, top_signoff_5 (ir passes in top_signoff_6) |
-| routing | DRC-clean GDS | bank clean; rebuilt top 0 router violations after the route and both routing ECO passes, its sign-off DRC running at this commit; the top before, 0 DRC violations in the deck's 370 of 1,848 windows | bank_route_5, top_route_10, top_eco_route_4, top_signoff_8 |
+| static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top 1.17% (VSS; VDD 0.98%, sign-off ir check) | bank_signoff_9, top_signoff_9 |
+| routing | DRC-clean GDS | bank clean; top 0 router violations after the route and both routing ECO passes and 0 DRC violations in the deck's 370 of 1,848 windows | bank_route_5, top_route_10, top_eco_route_4, top_signoff_9 |
 | memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles from the TAP, 2,800 from APB, on the final netlists of top_eco_route_4 and bank_route_5; stuck SRAMs found (BIST PASS) | top_checks_8 |
 | scan shift | every chain | 106 chains shift through on the final netlists (SCAN PASS) | top_checks_8 |
 | mutants | 85% and 70% | top 29 of 30, 18 of 20; bank 30 of 30, 20 of 20 | test_top_s3, bank_route_3 |
@@ -268,6 +268,11 @@ Closed:
 - Sign-off of the top on the bank views of that time: SIGNOFF PASS in a
   whole run in every mode (top_signoff_8 on top_eco_route_2), with clocks
   and electrical passing since the routing ECO.
+- Sign-off of the top rebuilt on the new views: SIGNOFF PASS in a whole
+  run in every mode with 29 checks (top_signoff_9 on top_eco_route_4,
+  55 minutes at -j 9): setup +5.433 ps at SS, hold +2.995 ps at FF,
+  electrical 25 of 25, clocks 44 of 44, DRC 0 in 370 of 1,848 windows,
+  LVS, routing, IR (1.17%) and power pass.
 
 - Bank timing views over the input's transition (0984131,
   runs/bank_views_1.rst): every corner written in six sessions at 5 to
