@@ -63,8 +63,8 @@ top_eco_route_2 and top_checks_7, the same files with two stale pending
 rows removed for top_signoff_8, d54504d for
 top_signoff_5 and top_checks_5, 798941a for bank_signoff_10 and
 top_signoff_5b, 373e15c for top_grt_13 and 20ca77d for
-top_route_8; CI passed on a clean clone of 8ed0c35 (3 passed, 0 failed,
-9 minutes 15 seconds).
+top_route_8; CI passed on a clean clone of 06a4d8f (3 passed, 0 failed,
+10 minutes).
 
 ## Targets and results
 
