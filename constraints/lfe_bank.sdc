@@ -44,10 +44,12 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Scan shift: the flops take scan_in, clock gates are held open.
+# Scan shift: test_mode holds the clock gates open. scan_en stays free, so
+# that its own paths to every scan flop's SE pin are timed at the tester's
+# shift clock (see TEST CONTROLS below); with it free, shift also times the
+# D paths, which meet the 10 ns period as they meet 1 ns in capture.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # Scan capture: the SRAM bypass stays free, because either setting is tested.
@@ -123,7 +125,10 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # test controls
 # test_mode and scan_en are held by case analysis in every sign-off mode at
 # speed. The flow leaves them free, and there they only have to settle
-# within the cycle. In shift they get the budget of the data ports.
+# within the cycle. In shift they get the budget of the data ports: the
+# tester changes scan_en, like scan_in, at most 55% into a 10 ns shift cycle
+# and gives no clock pulse, shift or capture, before the next cycle's rising
+# edge, so shift mode times scan_en to every SE pin within that cycle.
 set test_inputs [get_ports {test_mode scan_en}]
 if {$mode eq "shift"} {
   set_input_delay {*}$outside -max $port_budget $test_inputs
@@ -140,11 +145,11 @@ set_input_delay {*}$outside -min 0 [get_ports scan_ram_bypass]
 # SCAN CHAINS
 # A chain ends in a lockup latch, which changes scan_out after the falling
 # edge. The next element captures at the rising edge, so the top's link gets
-# 30% of the period. A chain begins at another chain's lockup latch, so
-# scan_in changes from the falling edge on. Its latest change is taken at
-# the port budget of 60% of the period, later than the 10% after the fall
-# that the latch needs.
+# 30% of the period. Every bank chain begins at a top scan_in pin, which the
+# tester drives from the rising edge on, so scan_in's earliest change is the
+# clock edge itself and the bank repairs the hold of its first scan inputs.
+# Its latest change is taken at 60% of the period.
 set_input_delay {*}$outside -max [expr {0.60 * $period}] [get_ports scan_in*]
-set_input_delay {*}$outside -min $fall [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max [expr {0.30 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -112,11 +112,11 @@ name = "scan_ram_bypass"
 input_pct = [0, 10]
 driver = "BUFx4_ASAP7_75t_R"
 
-# A chain starts behind the previous chain's lockup latch, which opens at the
-# falling edge, and ends in one.
+# A chain starts at a top scan_in pin, which the tester drives from the
+# rising edge, and ends in a lockup latch.
 [[timing.port]]
 name = "scan_in*"
-input_pct = [50, 60]
+input_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
