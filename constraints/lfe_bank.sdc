@@ -44,10 +44,11 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Scan shift: test_mode holds the clock gates open. scan_en stays free, so
-# that its own paths to every scan flop's SE pin are timed at the tester's
-# shift clock (see TEST CONTROLS below); with it free, shift also times the
-# D paths, which meet the 10 ns period as they meet 1 ns in capture.
+# Scan shift: scan_en stays free, so that its paths to every SE pin and
+# clock gate are timed at the tester's shift clock. The tester holds it high
+# while shifting, which opens the clock gates. With it free, shift also
+# times the D paths, which meet the 10 ns period as they meet 1 ns in
+# capture.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
 }
