@@ -64,9 +64,9 @@ north           ``test_mode``, ``scan_en``, ``scan_in[N-1:0]``,           2 + 2N
                 ``scan_out[N-1:0]``
 =============== ========================================================= =========
 
-N is the top's chain count, which is fixed at scan insertion (about 94). The
-block routes signals on M1 to M7 and carries its power mesh on M8 and M9, so
-the chip must not route over it.
+N is the top's chain count, which is fixed at scan insertion (106 as built).
+The block routes signals on M1 to M7 and carries its power mesh on M8 and M9,
+so the chip must not route over it.
 
 Clocks
 ------
@@ -79,7 +79,7 @@ relation between them.
 clock   frequency      notes
 ======= ============== ==================================================
 clk     1.0 GHz        core and banks, also at speed in capture and BIST
-pclk    100 MHz        APB registers and their side of the APB crossing
+pclk    100 MHz        APB slave and its side of the APB crossing
 tck     50 MHz at most TAP, may be stopped high or low at any time
 ======= ============== ==================================================
 
@@ -136,9 +136,13 @@ reset       effect when asserted alone                         minimum length
 =========== ================================================== =============
 ``rst_n``   clears the core, the tables and both crossings.    50 ns
             Keys in flight are lost. An APB access to a core
-            register ends with ``pslverr``.
-``presetn`` clears the APB registers and both sides of the     50 ns
-            APB crossing. A command that the core has taken
+            register in progress ends with ``pslverr``,
+            unless the core has already answered it, in which
+            case it ends normally within two ``pclk`` cycles
+            of the assertion.
+``presetn`` clears the ``pclk``-domain logic and both sides    50 ns
+            of the APB crossing. The core registers keep
+            their values. A command that the core has taken
             completes, and its response is dropped. Traffic
             goes on.
 ``trst_n``  clears the TAP and both sides of the TAP           10 ns

@@ -86,7 +86,8 @@ hold.
 
 Latency. With ``rsp_ready`` high and no stall, a key accepted at edge 0 is
 presented on ``rsp_`` after edge 12, whichever bank served it. The limit is
-14.
+14. With ``rsp_ready`` high, a key that meets stalls is presented after edge 12
+plus at most the stall cycles after its acceptance.
 
 APB (north edge, pclk)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -143,13 +144,18 @@ two keys of a beat need one bank (no other copy)    lane 0 issues, lane 1
                                                     cycle, order kept
 two keys can go to different banks                  both issue in the cycle;
                                                     no stall
-a lookup of a bucket while a table write to it is   the lookup returns the old
-in progress                                         or the new entry (free)
-                                                    from the write's first
-                                                    APB cycle until ``pready``;
-                                                    a key accepted after
-                                                    ``pready`` sees the new
-                                                    entry
+a lookup and a table write to its bucket            the old or the new entry
+                                                    (free) for a key accepted
+                                                    from the write's first APB
+                                                    cycle until ``pready``,
+                                                    and for an earlier key
+                                                    that still waits ahead of
+                                                    the selector for result
+                                                    credits when the command
+                                                    writes; the old entry for
+                                                    any other earlier key; the
+                                                    new entry for a key
+                                                    accepted after ``pready``
 a lookup of a bucket being copied                   never reaches the copy; it
                                                     is served from a live copy
 a lookup of a copy being freed                      served by the old copy
@@ -162,8 +168,7 @@ a table write to a group being copied               the copy is aborted, the
 a copy or free of a group with a write in progress  waits for the write
 BIST started from the TAP and from APB at once      one run; both see it
 BIST started while a run is in progress             ignored
-an APB access to a core register while the core is  ``pslverr`` (no effect)
-in reset
+a core register access while the core is in reset   ``pslverr`` (no effect)
 =================================================== ==========================
 
 Registers
@@ -196,8 +201,9 @@ address       name             access reset      fields
                                                  a bank's pending copy read
                                                  or buffered write, 0 acts
                                                  as 1
-0x024         STATUS           RO     -          [0] ready for traffic,
-                                                 [1] BIST busy,
+0x024         STATUS           RO     -          [0] ready for traffic, 0
+                                                 during the table clear and a
+                                                 BIST run, [1] BIST busy,
                                                  [2] copy in progress
 0x028         IRQ_STATUS       RW1C   0          [0] uncorrectable entry read,
                                                  [1] BIST done
@@ -220,7 +226,8 @@ address       name             access reset      fields
                                                  end with ``pslverr``
 0x074         STAGE_HASH       RO     -          [5:0] group, [11:8] bucket of
                                                  the staged key
-0x078         READ_STATUS      RO     0          [0] the last TABLE_READ found
+0x078         READ_STATUS      RO     0          [0] a way of the bucket that
+                                                 the last TABLE_READ read had
                                                  a corrected error, [1] an
                                                  uncorrectable one
 0x080         READ_KEY0        RO     0          key[31:0] of the last
@@ -239,7 +246,11 @@ address       name             access reset      fields
                                                  [7] valid, [6:4] bank,
                                                  [3:0] slot
 0x200-0x2BC   HITS[g]          RO     0          [15:0] lookups of group g in
-                                                 the current epoch, saturating
+                                                 the current epoch, saturating.
+                                                 A read during the end-of-epoch
+                                                 scan is answered after the
+                                                 scan, with the new epoch's
+                                                 count.
 0x300-0x31C   SLOTS[b]         RO     see spec   [2s+1:2s] state of slot s of
                                                  bank b: 0 free, 1 filling,
                                                  2 live, 3 draining
@@ -263,8 +274,8 @@ DIAG_WRITE  as TABLE_WRITE, with the codeword XORed with FLIP0-FLIP3 before it
             uncorrectable one.
 TABLE_READ  reads way STAGE_WAY of the staged key's bucket from the home copy,
             corrects it, and loads READ_KEY0-2, READ_ENTRY and READ_STATUS.
-            The read counts in ECC_CE_COUNT and ECC_UE_COUNT like a copy
-            read.
+            An uncorrectable entry is loaded as stored, uncorrected. The read
+            counts in ECC_CE_COUNT and ECC_UE_COUNT like a copy read.
 =========== ===================================================================
 
 On one register, a write that clears an ECC counter wins over an error

@@ -64,7 +64,9 @@ waits, so the result reaches the FIFO at edge 11 whatever happens at the
 east edge. The stages between the ingress and the selector hold their keys
 when the selector stalls, and ``req_ready`` (a register) falls at the next
 edge. A two-entry skid buffer at the ingress takes the beat that the parser
-may send in the cycle in which ``req_ready`` falls.
+may send in the cycle in which ``req_ready`` falls. With ``rsp_ready`` high, a
+key that meets stalls is presented after edge 12 plus at most the stall cycles
+after its acceptance.
 
 The selector knows before the loads are compared whether it will stall,
 because a conflict depends only on the candidate and block masks (both
@@ -138,7 +140,7 @@ raises ``bist_ready``. ``req_ready`` stays low and table commands wait until
 every bank is ready, which is 256 cycles plus the reset synchroniser and the
 distribution stages (about 262 cycles after the release of ``rst_n``). A
 finished BIST run leaves the same state, so after either the tables are empty
-and both ECC counters stay at zero.
+and lookups add nothing to the ECC counters.
 
 Directory and slots
 -------------------
@@ -254,15 +256,17 @@ Rebalancer
 Hit counters. Each group has a 16-bit saturating counter of its lookups in the
 current epoch, counted once for each key at the directory stage.
 
-Epoch. An epoch is EPOCH cycles. At its end the rebalancer scans the groups,
-one a cycle from group 0 to 47, reading and clearing each counter (a lookup
-in the cycle of its clear is counted in the new epoch). Each bank also counts
-the lookups granted to it in the epoch. When the rebalancer is disabled the
-counters are cleared at the epoch end all the same and nothing else happens.
+Epoch. Epoch ends come every EPOCH cycles, and the scan runs in the first 48
+cycles of the next epoch. The rebalancer scans the groups one a cycle from
+group 0 to 47, reading and clearing each counter (a lookup in the cycle of its
+clear is counted in the new epoch). Each bank also counts the lookups granted
+to it in the epoch. When the rebalancer is disabled the counters are cleared
+at the epoch end all the same and nothing else happens.
 
 An EPOCH near its minimum of 64 cycles is too short for a 16-bucket copy,
-which the next epoch end then abandons. A write of a shorter EPOCH ends the
-current epoch at once.
+which the next epoch end then abandons. A write of EPOCH at or below the
+cycles already counted ends the epoch at once; otherwise the epoch ends when
+its count reaches the new value.
 
 Decisions at the end of the scan, in this order:
 
@@ -345,9 +349,10 @@ bank with its own address). DIAG_WRITE does the same with the codeword XORed
 with the flip mask. TABLE_READ reads the bucket of the home copy through the
 copy read path and loads the READ registers.
 
-A lookup that is accepted before the command's APB write starts sees the old
-entry. One accepted after ``pready`` sees the new entry. One accepted between
-may see either, in any copy.
+A lookup accepted before the command's APB write starts sees the old entry,
+unless it still waits ahead of the selector for result credits when the
+command writes; then it may see either. One accepted after ``pready`` sees the
+new entry. One accepted between may see either, in any copy.
 
 Commands wait while the table clear or a BIST run is in progress.
 
@@ -377,7 +382,8 @@ controller. A request while a run is in progress is ignored. A run proceeds:
 4. When all banks are done the controller collects the 32 results. The
    directory, slot states, hit counters, loads and the rebalancer return to
    their reset state, STATUS[1] falls, IRQ_STATUS[1] is set and ``req_ready``
-   opens.
+   opens. CTRL, EPOCH, the thresholds, WAIT_LIMIT and both ECC counters keep
+   their values.
 
 The results stay until the next run or reset.
 
@@ -431,11 +437,15 @@ reset       what it clears                                    minimum length
 =========== ================================================= ==============
 rst_n       the whole core, the tables (by the clear), both   50 ns, with
             crossings; an APB access to a core register in    ``pclk``
-            progress ends with ``pslverr``; keys in flight    running
-            are lost
-presetn     APB registers and both sides of the APB crossing; 50 ns, with
-            a command that the core has taken completes but   ``pclk``
-            its response is dropped; traffic goes on          running
+            progress ends with ``pslverr``, unless the core   running
+            has already answered it, in which case it ends
+            normally within two ``pclk`` cycles of the
+            assertion; keys in flight are lost
+presetn     the ``pclk``-domain logic and both sides of the   50 ns, with
+            APB crossing; the core registers keep their       ``pclk``
+            values; a command that the core has taken         running
+            completes but its response is dropped; traffic
+            goes on
 trst_n      the TAP and both sides of the TAP crossing; a     10 ns
             BIST run goes on and its results stay
 =========== ================================================= ==============

@@ -218,23 +218,25 @@ last run, whichever path started it.
 Results
 ~~~~~~~
 
-============================ =============== ============== ==================
-read                         done low        all SRAMs pass SRAM i fails first
-                                                            at address a
-============================ =============== ============== ==================
-MBIST_CTRL [2:0]             ``000``         ``110``        ``010``
-MBIST_RES [31:0]             0               all ones       all ones, bit i 0
-MBIST_RES address of SRAM i  0               0              a
-BIST_CTRL [2:0]              ``001`` in a    ``110``        ``010``
-                             run
-BIST_PASS                    0               0xFFFFFFFF     bit i 0
-BIST_FAIL_ADDRb              0 after reset   0              a in the way's
-                                                            byte
-============================ =============== ============== ==================
+============================ ==================== ============== ==================
+read                         done low             all SRAMs pass SRAM i fails first
+                                                                 at address a
+============================ ==================== ============== ==================
+MBIST_CTRL [2:0]             ``000``              ``110``        ``010``
+MBIST_RES [31:0]             0                    all ones       all ones, bit i 0
+MBIST_RES address of SRAM i  0                    0              a
+BIST_CTRL [2:0]              ``001`` once the run ``110``        ``010``
+                             starts
+BIST_PASS                    0 after reset and    0xFFFFFFFF     bit i 0
+                             once the run starts
+BIST_FAIL_ADDRb              0 after reset        0              a in the way's
+                                                                 byte
+============================ ==================== ============== ==================
 
 The results stay until the next run or reset. The TAP reads MBIST_RES and
-the pass bit as zero while done is low. Over APB the failing addresses are
-read once BIST_CTRL shows done.
+the pass bit as zero while done is low. From a request until the run starts,
+BIST_CTRL[2], BIST_PASS and BIST_FAIL_ADDRb still show the last run; read them
+only while done is set.
 
 Checks
 ------

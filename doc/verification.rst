@@ -208,8 +208,8 @@ separated by commas, which then follow each other in one simulation.
    * - ``registers``
      - Hit counters in the first epoch and their clear at its end. HITS of
        all 48 groups read back exactly after 144 beats of one key or two
-       under an EPOCH of 2^20 - 1, then all zero after a shorter EPOCH is
-       written, which ends the epoch at once. Reset
+       under an EPOCH of 2^20 - 1, then all zero after an EPOCH below the
+       cycles already counted is written, which ends the epoch at once. Reset
        values of every register, field widths, RW1C, the counters' clear on
        write. ``pslverr`` for writes to read-only registers, a read of CMD,
        unknown commands, unlisted addresses and core registers while
@@ -429,13 +429,9 @@ Reading of the documents
 Where the documents leave a choice, the bench takes the simplest reading:
 
 - An access to a core register that ``rst_n`` cuts may end with or without
-  ``pslverr``. The specification says it ends with ``pslverr``, but an
-  acknowledge already on its way back to ``pclk`` completes it. The bench
-  checks that it ends, that it is never replayed after the reset and that
-  the tables and registers are at their reset values.
-- ``presetn`` alone clears the ``pclk`` registers and the crossing, not the
-  core registers, so CTRL, the thresholds and the staging registers keep
-  their values.
+  ``pslverr``, because the bench cannot see whether the core had already
+  answered it. The bench checks that it ends, that it is never replayed after
+  the reset and that the tables and registers are at their reset values.
 - A BIST run with no failing read leaves each first failing address at its
   reset value of zero.
 - TABLE_READ uses the copy read path, so its bucket read counts in
