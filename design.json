@@ -93,16 +93,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=conflict",
+      "+test=conflict,wait_limit_write",
       "+test=backpressure",
       "+test=elephant",
       "+test=write_race",
       "+test=double_error",
       "+test=resets",
       "+test=after_reset",
-      "+test=bist +ram_fault=0 +ram_fault_addr=165",
+      "+test=bist,bist_capture_race +ram_fault=0 +ram_fault_addr=165",
       "+test=tck_stopped,bist_window",
-      "+test=registers",
+      "+test=registers,unaligned_local",
       "+test=write_race,free_race +seed=2"
     ]
   },

@@ -198,12 +198,29 @@ separated by commas, which then follow each other in one simulation.
      - S1
    * - ``bist_window``
      - After a clean run, six pairs of APB starts with TAP captures at the
-       first three TCK edges after ``req_ready`` falls. A capture with done
-       high must show pass 1 in MBIST_CTRL, or the last run's 288 bits in
-       MBIST_RES, whose done is taken from the MBIST_CTRL start of its pair
-       at the same clock phases. It follows ``tck_stopped`` in one simulation
-       and fails unless both registers were seen with done high after the
-       fall.
+       first three TCK edges after ``req_ready`` falls. Every MBIST_CTRL
+       capture after the fall must read done 0 and pass 0, and MBIST_RES
+       zero where MBIST_CTRL read done 0 at the same clock phases. It follows
+       ``tck_stopped`` in one simulation and fails unless both registers were
+       captured after the fall.
+     -
+   * - ``bist_capture_race``
+     - After the ``bist`` run, an MBIST_RES scan from Run-Test/Idle with a
+       BIST start from APB just after the edge into Select-DR-Scan, with TCK
+       at 1 MHz up to Capture-DR, and with TCK stopped low, then high, in
+       Select-DR-Scan for 1,000 cycles. Each capture must be zero or exactly
+       the last run's results, and the run's own results must then be read.
+     -
+   * - ``unaligned_local``
+     - After ``registers``, reads and writes of 0x001 to 0x003 and 0x005 to
+       0x007 end with ``pslverr``, also with the core in reset, while ID and
+       LOCAL_STATUS answer. Unaligned addresses of the core registers, CMD
+       and BIST_CTRL end with ``pslverr`` and change nothing.
+     -
+   * - ``wait_limit_write``
+     - After ``conflict``, a TABLE_WRITE under two-lane traffic that never
+       needs one bank, at WAIT_LIMIT 0, 1, 2, 3, 4, 5, 8 and 32, must hold
+       ``req_ready`` low for exactly one cycle, and the key must hit after it.
      -
    * - ``registers``
      - Hit counters in the first epoch and their clear at its end. HITS of

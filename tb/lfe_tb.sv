@@ -65,6 +65,7 @@ module lfe_tb;
   bit trst_n_drive = 1'b1;
   bit tck_enable = 1'b1;
   real clk_half = 0.5;
+  real tck_half = 10.0;                  // ns, raised for a slow TCK
 
   // DUT PORTS
   logic [1:0] req_valid = 2'b00;
@@ -150,7 +151,8 @@ module lfe_tb;
   always @(trst_n_drive) trst_n <= trst_n_drive;
 
   // Periods are 1.0 ns (or +period_ns), 10 ns and 20 ns. The slower clocks
-  // start at an odd phase so that the domains never share an edge.
+  // start at an odd phase so that the domains never share an edge. A slow
+  // TCK keeps that phase, because its half period is a whole number of ns.
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period)) begin
@@ -171,7 +173,7 @@ module lfe_tb;
       begin
         #(7.593ns);
         forever begin
-          #(10ns);
+          #(tck_half * 1ns);
           if (tck_enable) begin
             tck = ~tck;
           end
@@ -792,10 +794,11 @@ module lfe_tb;
     endtask
 
     static task automatic reg_expect_error(input bit write, input logic [11:0] address, input logic [31:0] data);
-      logic [31:0] unused;
+      logic [31:0] read_data;
       bit error;
-      apb(write, address, data, unused, error);
-      if (!error) fail($sformatf("no pslverr on %s of 0x%03h", write ? "write" : "read", address));
+      apb(write, address, data, read_data, error);
+      if (!error && write) fail($sformatf("no pslverr on write of 0x%03h", address));
+      if (!error && !write) fail($sformatf("no pslverr on read of 0x%03h, which answered 0x%08h", address, read_data));
     endtask
 
     // Polls a register until the masked value appears.
@@ -894,6 +897,14 @@ module lfe_tb;
       reg_read(READ_KEY0_ADDR + 12'h8, read_key[95:64]);
       reg_read(READ_ENTRY_ADDR, entry);
     endtask
+
+    // In a Verilator build a push onto written[group] made in the body of a
+    // run task went onto a stale copy of the queue of an earlier push, so
+    // new entries are recorded here.
+    static function automatic void note_entry(int group, key_t key, int way);
+      entry_way[key] = way;
+      written[group].push_back(key);
+    endfunction
 
     // Writes one entry of a new key into the group, in the first way of its
     // bucket that holds no entry yet.
@@ -1547,8 +1558,7 @@ module lfe_tb;
         wait_cycles(40);
         key = new_key(traffic_group, $urandom_range(BUCKETS - 1));
         table_command(TABLE_WRITE, key, 1'b1, 23'($urandom), 1, '0, error, dropped, cycles);
-        entry_way[key] = 1;
-        written[traffic_group].push_back(key);
+        note_entry(traffic_group, key, 1);
         beats.push_front(make_beat(2'b11, key, key, 0, 0));
         if (error || dropped || cycles > bound) fail($sformatf("TABLE_WRITE under an elephant flow in bank %0d took %0d cycles", bank, cycles));
         wait_cycles(20);
@@ -1565,8 +1575,7 @@ module lfe_tb;
       key = new_key(group, $urandom_range(BUCKETS - 1));
       stage_key(key);
       table_command(TABLE_WRITE, key, 1'b1, 23'($urandom), 3, '0, error, dropped, cycles);
-      entry_way[key] = 3;
-      written[group].push_back(key);
+      note_entry(group, key, 3);
       beats.push_front(make_beat(2'b11, key, key, 0, 0));
       $display("elephant: TABLE_WRITE took %0d cycles against a bound of %0d", cycles, bound);
       if (error || dropped || cycles > bound) fail($sformatf("TABLE_WRITE under the elephant flow took %0d cycles", cycles));
@@ -1598,8 +1607,7 @@ module lfe_tb;
       key = new_key(group, $urandom_range(BUCKETS - 1));
       stage_key(key);
       table_command(TABLE_WRITE, key, 1'b1, 23'($urandom), 2, '0, error, dropped, cycles);
-      entry_way[key] = 2;
-      written[group].push_back(key);
+      note_entry(group, key, 2);
       beats.push_front(make_beat(2'b11, key, key, 0, 0));
       $display("elephant: second TABLE_WRITE took %0d cycles against a bound of %0d", cycles, bound);
       if (error || dropped || cycles > bound) fail($sformatf("TABLE_WRITE with two copies took %0d cycles", cycles));
@@ -1607,6 +1615,95 @@ module lfe_tb;
       traffic_on = 0;
       drain(2000);
       reg_write(CTRL_ADDR, 32'h0);
+    endtask
+
+    // RUN: WAIT_LIMIT_WRITE
+    // Lane 0 carries keys of a group with only its home copy and lane 1 keys
+    // of groups in other banks, so no beat conflicts. A TABLE_WRITE to the
+    // lane-0 group then takes exactly one forced idle cycle of its bank at
+    // every wait limit.
+    static task automatic run_wait_limit_write();
+      int limits [8] = '{0, 1, 2, 3, 4, 5, 8, 32};
+      int group;
+      int way;
+      int traffic_low;
+      int command_low;
+      bit error;
+      key_t key;
+      logic [22:0] action;
+      string seen;
+
+      start_up();
+      traffic_kind = 4;
+      traffic_percent = 100;
+      rsp_mode = 1;
+      seen = "";
+      foreach (limits[i]) begin
+        group = $urandom_range(GROUPS - 1);
+        key = new_key(group, $urandom_range(BUCKETS - 1));
+        action = 23'($urandom);
+        way = $urandom_range(WAYS - 1);
+        reg_write(WAIT_LIMIT_ADDR, limits[i]);
+        write_under_traffic(group, key, action, way, traffic_low, command_low, error);
+        note_entry(group, key, way);
+        send(2'b01, key, '0, LATENCY, 0);
+        drain(200);
+
+        seen = {seen, $sformatf(" %0d:%0d", limits[i], command_low)};
+        if (error) fail($sformatf("TABLE_WRITE of key %h failed at WAIT_LIMIT %0d", key, limits[i]));
+        if (traffic_low != 0) begin
+          fail($sformatf("WAIT_LIMIT %0d: req_ready low for %0d of 60 cycles of traffic on two banks", limits[i], traffic_low));
+        end
+        if (command_low != 1) begin
+          fail($sformatf("WAIT_LIMIT %0d: req_ready low for %0d cycles during a TABLE_WRITE to bank %0d, expected one",
+                         limits[i], command_low, home_bank(group)));
+        end
+      end
+      $display("wait_limit_write: cycles of req_ready low by WAIT_LIMIT:%s", seen);
+    endtask
+
+    // One TABLE_WRITE to the group while lane 0 carries it. The entry is
+    // staged first, so the command is the CMD write alone. The cycles of
+    // req_ready low are counted over 60 cycles ahead of it, and from the CMD
+    // write to 20 cycles after pready.
+    static task automatic write_under_traffic(input int group, input key_t key, input logic [22:0] action, input int way,
+                                              output int traffic_low, output int command_low, output bit error);
+      int cycles;
+      bit dropped;
+      bit finished;
+      stage_key(key);
+      stage(STAGE_ENTRY_ADDR, {1'b1, 8'h00, action});
+      stage(STAGE_WAY_ADDR, 32'(way));
+      traffic_group = group;
+      traffic_on = 1;
+      wait_cycles(20);
+      traffic_low = 0;
+      repeat (60) begin
+        @(negedge clk);
+        if (!req_ready) traffic_low++;
+      end
+
+      command_low = 0;
+      finished = 0;
+      fork
+        begin
+          table_command(TABLE_WRITE, key, 1'b1, action, way, '0, error, dropped, cycles);
+          error |= dropped;
+          finished = 1;
+        end
+        begin
+          while (!finished) begin
+            @(negedge clk);
+            if (!req_ready) command_low++;
+          end
+          repeat (20) begin
+            @(negedge clk);
+            if (!req_ready) command_low++;
+          end
+        end
+      join
+      traffic_on = 0;
+      drain(1000);
     endtask
 
     // Copies one group by making it hot, then stops the rebalancer.
@@ -2463,6 +2560,12 @@ module lfe_tb;
       check_bist_registers();
     endtask
 
+    static function automatic void expect_ram_fault();
+      bist_expected[ram_fault] = 1'b0;
+      bist_expected[32 + 8 * ram_fault +: 8] = 8'(ram_fault_addr);
+      bist_ctrl_done = 32'h2;
+    endfunction
+
     // Pass bits and first failing addresses, which stay zero for every SRAM
     // without a failing read
     static task automatic check_bist_registers();
@@ -2494,9 +2597,7 @@ module lfe_tb;
       // copies, so no lookup reads it.
       start_up();
       if (ram_fault >= 0) begin
-        bist_expected[ram_fault] = 1'b0;
-        bist_expected[32 + 8 * ram_fault +: 8] = 8'(ram_fault_addr);
-        bist_ctrl_done = 32'h2;
+        expect_ram_fault();
         $display("bist: SRAM %0d (bank %0d way %0d) fails at address %0d", ram_fault, ram_fault / WAYS, ram_fault % WAYS, ram_fault_addr);
       end
       u_jtag.reset_to_idle();
@@ -2811,11 +2912,11 @@ module lfe_tb;
             if (capture_data[i][0] !== 1'b0) fail("MBIST_CTRL capture bit 0 is not 0");
             if (done && pass !== bist_ctrl_done[2]) fail($sformatf("MBIST_CTRL done 1 pass %b at TCK edge %0d after the fall of req_ready", pass, edges));
             if (!done && pass !== 1'b0) fail($sformatf("MBIST_CTRL done 0 pass 1 at TCK edge %0d after the fall of req_ready", edges));
-            // Done needs at most three TCK cycles to fall.
-            if (done && edges >= 4) fail($sformatf("MBIST_CTRL done still 1 at TCK edge %0d after the fall of req_ready", edges));
+            // Done falls in tck two clk cycles after the request, before req_ready.
+            if (done && edges > 0) fail($sformatf("MBIST_CTRL done still 1 at TCK edge %0d after the fall of req_ready", edges));
             if (edges > 0) begin
               done_seen[key] = (done_seen.exists(key) ? done_seen[key] : 0) | (done ? 1 : 2);
-              if (done) control_seen++;
+              if (!done) control_seen++;
               seen = {seen, $sformatf(" %0d:%b", edges, done)};
             end
           end else begin
@@ -2824,10 +2925,10 @@ module lfe_tb;
               seen = {seen, $sformatf(" %0d:unknown", edges)};
             end else if (done_seen[key] == 1) begin
               if (capture_data[i] === '0) fail($sformatf("MBIST_RES reads zero at TCK edge %0d after the fall of req_ready, where MBIST_CTRL read done 1", edges));
-              if (edges > 0) result_seen++;
               seen = {seen, $sformatf(" %0d:1", edges)};
             end else if (done_seen[key] == 2) begin
               if (capture_data[i] !== '0) fail($sformatf("MBIST_RES not zero at TCK edge %0d after the fall of req_ready, where MBIST_CTRL read done 0", edges));
+              if (edges > 0) result_seen++;
               seen = {seen, $sformatf(" %0d:0", edges)};
             end else begin
               fail($sformatf("MBIST_CTRL read done 0 and 1 at TCK edge %0d after a fall of req_ready %0d ps into the period", edges, phase));
@@ -2842,9 +2943,94 @@ module lfe_tb;
         check_bist_registers();
       end
 
-      $display("bist_window: %0d MBIST_CTRL and %0d MBIST_RES captures saw done 1 after the fall of req_ready", control_seen, result_seen);
-      if (control_seen == 0) fail("no MBIST_CTRL capture saw done 1 after the fall of req_ready");
-      if (result_seen == 0) fail("no MBIST_RES capture was taken with done 1 after the fall of req_ready");
+      $display("bist_window: %0d MBIST_CTRL and %0d MBIST_RES captures saw done 0 after the fall of req_ready", control_seen, result_seen);
+      if (control_seen == 0) fail("no MBIST_CTRL capture was taken after the fall of req_ready");
+      if (result_seen == 0) fail("no MBIST_RES capture was taken with done 0 after the fall of req_ready");
+    endtask
+
+    // RUN: BIST_CAPTURE_RACE
+    // An MBIST_RES scan from Run-Test/Idle, with a BIST start from APB just
+    // after the edge into Select-DR-Scan. Mode 0 runs TCK at 1 MHz up to the
+    // capture, and modes 1 and 2 stop it low or high for 1,000 cycles. The
+    // shift then goes on at 50 MHz.
+    static task automatic race_scan(input int mode, output logic [287:0] data_out);
+      logic [31:0] unused;
+      bit out_bit;
+      bit error;
+      bit dropped;
+      realtime started;
+      realtime finished;
+      data_out = '0;
+      if (mode == 0) tck_half = 500.0;
+      u_jtag.step(1'b1, 1'b0, out_bit);
+      fork
+        begin
+          apb_transfer(1'b1, BIST_CTRL_ADDR, 32'h1, unused, error, dropped, started, finished);
+          if (error || dropped) fail("BIST_CTRL write to start a run failed");
+        end
+        begin
+          if (mode == 2) tck_enable = 0;
+          fork
+            u_jtag.step(1'b0, 1'b0, out_bit);
+            begin
+              if (mode == 1) begin
+                @(negedge tck);
+                tck_enable = 0;
+              end
+              if (mode != 0) begin
+                wait_cycles(1000);
+                tck_enable = 1;
+              end
+            end
+          join
+
+          // Capture-DR, then the shift
+          u_jtag.step(1'b0, 1'b0, out_bit);
+          tck_half = 10.0;
+          for (int i = 0; i < 288; i++) begin
+            u_jtag.step(i == 287, 1'b0, out_bit);
+            data_out[i] = out_bit;
+          end
+          u_jtag.step(1'b1, 1'b0, out_bit);
+          u_jtag.step(1'b0, 1'b0, out_bit);
+        end
+      join
+    endtask
+
+    // A run in progress differs from the last one only in its failing
+    // addresses, so the SRAM model must have a fault.
+    static task automatic run_bist_capture_race();
+      string modes [3] = '{"TCK at 1 MHz", "TCK stopped low", "TCK stopped high"};
+      int runs;
+      int waited;
+      logic [287:0] result;
+
+      start_up();
+      if (ram_fault < 0) begin
+        fail("bist_capture_race needs +ram_fault and +ram_fault_addr");
+        return;
+      end
+      expect_ram_fault();
+      u_jtag.reset_to_idle();
+      bist_from_apb(6000);
+      for (int mode = 0; mode < 3; mode++) begin
+        tap_select(IR_MBIST_RES);
+        runs = bist_runs_seen;
+        race_scan(mode, result);
+        $display("bist_capture_race: %s, MBIST_RES [39:0] 0x%010h", modes[mode], result[39:0]);
+        if (result !== '0 && result !== bist_expected) begin
+          fail($sformatf("MBIST_RES with %s: pass bits 0x%08h, failing addresses %h, expected zero or the last run's 0x%08h and %h",
+                         modes[mode], result[31:0], result[287:32], bist_expected[31:0], bist_expected[287:32]));
+        end
+
+        // THE RUN ITSELF
+        wait_cycles(100);
+        reg_wait(BIST_CTRL_ADDR, bist_ctrl_done, 32'h7, 6000, waited);
+        check_bist_registers();
+        if (bist_runs_seen != runs + 1) fail($sformatf("%0d BIST runs seen for one APB start", bist_runs_seen - runs));
+        u_jtag.dr_scan(288, '0, result);
+        check_bist_scan(result, $sformatf("after the run started with %s", modes[mode]));
+      end
     endtask
 
     // RUN: REGISTERS
@@ -3043,6 +3229,82 @@ module lfe_tb;
       reg_write(address, reset_value);
     endtask
 
+    // RUN: UNALIGNED_LOCAL
+    // An address that is not word aligned ends with pslverr and has no effect,
+    // in the pclk registers as in the core registers.
+    static task automatic run_unaligned_local();
+      logic [11:0] settings [14] = '{CTRL_ADDR, EPOCH_ADDR, HOT_ADDR, COLD_ADDR, WAIT_LIMIT_ADDR,
+                                     STAGE_KEY0_ADDR, STAGE_KEY0_ADDR + 12'h4, STAGE_KEY0_ADDR + 12'h8,
+                                     STAGE_ENTRY_ADDR, STAGE_WAY_ADDR, FLIP0_ADDR, FLIP0_ADDR + 12'h4,
+                                     FLIP0_ADDR + 12'h8, FLIP0_ADDR + 12'hC};
+      logic [31:0] reset_values [14] = '{32'h0, 32'd4096, 32'd256, 32'd16, 32'd32,
+                                         32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
+      int group;
+      key_t key;
+      logic [22:0] action;
+
+      start_up();
+
+      // ID AND LOCAL_STATUS
+      for (int offset = 1; offset < 8; offset++) begin
+        if (offset != 4) begin
+          reg_expect_error(0, ID_ADDR + 12'(offset), 32'h0);
+          reg_expect_error(1, ID_ADDR + 12'(offset), $urandom);
+        end
+      end
+      reg_expect(ID_ADDR, ID_VALUE, '1);
+      reg_expect(LOCAL_STATUS_ADDR, 32'h0, '1);
+
+      // WITH THE CORE IN RESET
+      rst_n_drive = 1'b0;
+      #(CORE_RESET_NS * 1ns);
+      reg_expect(LOCAL_STATUS_ADDR, 32'h1, '1);
+      for (int offset = 1; offset < 4; offset++) begin
+        reg_expect_error(0, LOCAL_STATUS_ADDR + 12'(offset), 32'h0);
+        reg_expect_error(0, ID_ADDR + 12'(offset), 32'h0);
+      end
+      reg_expect(ID_ADDR, ID_VALUE, '1);
+      rst_n_drive = 1'b1;
+      staging_forget();
+      check_clear();
+      reg_expect(LOCAL_STATUS_ADDR, 32'h0, '1);
+
+      // CORE REGISTERS
+      foreach (settings[i]) begin
+        for (int offset = 1; offset < 4; offset++) begin
+          reg_expect_error(1, settings[i] + 12'(offset), 32'hFFFF_FFFF);
+          reg_expect_error(0, settings[i] + 12'(offset), 32'h0);
+        end
+        reg_expect(settings[i], reset_values[i], '1);
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        reg_expect_error(0, STATUS_ADDR + 12'(offset), 32'h0);
+        reg_expect_error(0, BIST_PASS_ADDR + 12'(offset), 32'h0);
+        reg_expect_error(0, DIR_ADDR + 12'(offset), 32'h0);
+      end
+
+      // COMMANDS
+      // The staged entry must stay unwritten, so its key misses until the
+      // aligned CMD write.
+      group = $urandom_range(GROUPS - 1);
+      key = new_key(group, $urandom_range(BUCKETS - 1));
+      action = 23'($urandom);
+      stage_key(key);
+      stage(STAGE_ENTRY_ADDR, {1'b1, 8'h00, action});
+      stage(STAGE_WAY_ADDR, 32'd0);
+      for (int offset = 1; offset < 4; offset++) begin
+        reg_expect_error(1, CMD_ADDR + 12'(offset), TABLE_WRITE);
+        reg_expect_error(1, BIST_CTRL_ADDR + 12'(offset), 32'h1);
+      end
+      expect_no_bist(300);
+      reg_expect(BIST_CTRL_ADDR, 32'h0, '1);
+      send(2'b11, key, group_key(other_bank_group(group)), LATENCY, LATENCY);
+      drain(500);
+      table_write(key, 1'b1, action, 0);
+      send(2'b11, key, group_key(other_bank_group(group)), LATENCY, LATENCY);
+      drain(500);
+    endtask
+
   endclass
 
   // RUN SELECTION
@@ -3081,6 +3343,9 @@ module lfe_tb;
         "tck_stopped": runs::run_tck_stopped();
         "bist_window": runs::run_bist_window();
         "registers": runs::run_registers();
+        "unaligned_local": runs::run_unaligned_local();
+        "wait_limit_write": runs::run_wait_limit_write();
+        "bist_capture_race": runs::run_bist_capture_race();
         default: fail($sformatf("no run named %s", names[i]));
       endcase
     end
