@@ -8,7 +8,7 @@ module lfe_apb (
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
-  input  logic [11:2] paddr,          // word address
+  input  logic [11:0] paddr,
   output logic [31:0] prdata,
   output logic        pready,
   output logic        pslverr,
@@ -35,6 +35,7 @@ module lfe_apb (
   logic        core_running;
   logic        setup;
   logic        local_access;
+  logic        local_error;          // write or unaligned address
   logic        core_access;
   logic        local_response;
   logic        reset_response;
@@ -61,6 +62,7 @@ module lfe_apb (
   // The cycle that answers it is never taken as a new access.
   assign setup = psel & !ready;
   assign local_access = (paddr[11:3] == 9'd0);
+  assign local_error = pwrite | (paddr[1:0] != 2'd0);
   assign local_rdata = paddr[2] ? {31'd0, !core_running} : ID_VALUE;
 
   // CONTROL
@@ -110,8 +112,8 @@ module lfe_apb (
       state <= next_state;
       ready <= local_response | reset_response | core_response;
       if (local_response) begin
-        pslverr <= pwrite;
-        prdata <= pwrite ? 32'd0 : local_rdata;
+        pslverr <= local_error;
+        prdata <= local_error ? 32'd0 : local_rdata;
       end else if (reset_response) begin
         pslverr <= 1'b1;
         prdata <= 32'd0;

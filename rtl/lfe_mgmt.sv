@@ -123,7 +123,7 @@ module lfe_mgmt (
     .psel          (psel),
     .penable       (penable),
     .pwrite        (pwrite),
-    .paddr         (paddr[11:2]),
+    .paddr         (paddr),
     .prdata        (prdata),
     .pready        (pready),
     .pslverr       (pslverr),
