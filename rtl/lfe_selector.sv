@@ -261,10 +261,16 @@ module lfe_selector
   // BOUNDED WAIT
   // A blocked bank gets its idle cycle at once, so its wait starts again from
   // zero and it is blocked for one cycle in every WAIT_LIMIT cycles at most.
+  // The busy flags seen here still show the served request for the four
+  // cycles after the block that the idle cycle takes to reach the bank and
+  // its flags to come back, so the wait stays at zero over that round trip.
+  localparam int ROUND_TRIP = 4;
+
   logic [7:0]                      limit;
   logic [NUM_BANKS-1:0][7:0]       wait_next;
   logic [NUM_BANKS-1:0]            urgent_next;
   logic                            held_next;
+  logic [NUM_BANKS-1:0][ROUND_TRIP-1:0] served_q;    // blocked in each of the last cycles
 
   assign limit = (wait_limit_q == 8'd0) ? 8'd1 : wait_limit_q;
 
@@ -274,7 +280,7 @@ module lfe_selector
     logic waiting;
     logic saturated;
 
-    assign waiting = (cpy_busy_q[bank] | wr_busy_q[bank]) & !block_q[bank];
+    assign waiting = (cpy_busy_q[bank] | wr_busy_q[bank]) & !block_q[bank] & !(|served_q[bank]);
     assign saturated = (wait_q[bank] == 8'hff);
     assign wait_next[bank] = !waiting ? 8'd0 : (saturated ? 8'hff : wait_q[bank] + 8'd1);
     assign urgent_next[bank] = (wait_next[bank] >= limit);
@@ -287,10 +293,14 @@ module lfe_selector
       wait_q <= '0;
       held_q <= 1'b0;
       block_q <= '0;
+      served_q <= '0;
     end else begin
       wait_q <= wait_next;
       held_q <= held_next;
       block_q <= urgent_next & {NUM_BANKS{cmd_active_q | held_next}};
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        served_q[bank] <= {served_q[bank][ROUND_TRIP-2:0], block_q[bank]};
+      end
     end
   end
 
