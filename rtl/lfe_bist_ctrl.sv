@@ -45,9 +45,8 @@ module lfe_bist_ctrl
   } state_t;
 
   // DRAIN lasts SETTLE_CYCLES. The pass flag and the results are cleared only
-  // when the run starts, and the TAP's done synchroniser needs up to three
-  // TCK cycles to fall after a start from APB, so the drain also covers four
-  // TCK periods (80 clk cycles at 50 MHz).
+  // when the run starts, and the TAP crossing clears its done two clk cycles
+  // after the request, so the results it can still capture are the old ones.
   localparam int SETTLE_CYCLES = 80;
 
   state_t     state;
@@ -81,8 +80,7 @@ module lfe_bist_ctrl
   // SEQUENCE
   // req_ready follows fe_open through a register and fe_idle is a register
   // too, so fe_idle can show idle for two cycles after the close while a key
-  // still enters. The settle count holds DRAIN for longer than that, and for
-  // the four TCK periods above.
+  // still enters. The settle count holds DRAIN for longer than that.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state           <= CLEAR;

@@ -24,6 +24,7 @@ module lfe_tap_cdc (
   logic request_clk;
   logic acknowledge;
   logic result_ready;
+  logic done_clear_n;
 
   // TCK SIDE
   // These flops clear on either reset pin with TCK stopped. A request left
@@ -47,11 +48,16 @@ module lfe_tap_cdc (
     .q      (acknowledge_tck)
   );
 
+  // Done clears in tck as soon as it falls in clk, whatever the TCK rate or
+  // a stopped TCK, so a capture never takes the results of a run that has
+  // started. Only its rise is synchronised.
+  assign done_clear_n = tck_rst_n & result_ready;
+
   lfe_sync_arst #(
     .STAGES (2)
   ) u_done_sync (
     .clk    (tck),
-    .arst_n (tck_rst_n),
+    .arst_n (done_clear_n),
     .d      (result_ready),
     .q      (bist_done_tck)
   );

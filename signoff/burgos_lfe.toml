@@ -102,7 +102,7 @@ scheme = "qualified"
 from = ["u_control.u_bist.results_valid", "u_spine_ctl.control_bist_fail", "u_spine_ctl.control_bist_fail_addr"]
 to = ["u_mgmt.u_tap.dr"]
 gated_by = ["u_mgmt.u_tap_cdc.u_done_sync.stage"]
-reason = "MBIST_RES captures the 288 result bits only while done is high in tck. A start request from the TAP or from APB drops done in clk at once, and the pass bits and the results change only when the run starts, 80 clk cycles (four TCK periods) later, while done falls in tck within three TCK cycles. The results are set ahead of done at the end of a run, and tck is stopped in capture."
+reason = "MBIST_RES captures the 288 result bits only while done is high in tck. A start request from the TAP or from APB drops done in clk at once, and two clk cycles later that clears the done synchroniser in tck asynchronously, whatever the TCK rate and also with TCK stopped. The pass bits and the results change only when the run starts, at least 80 clk cycles after the request. The results are set ahead of done at the end of a run, whose rise is synchronised, and tck is stopped in capture."
 
 # RESET SYNCHRONISERS
 # In the test modes each reset pin is timed as an input of the domain that it
@@ -218,4 +218,5 @@ reason = "acknowledge of the TAP handshake into tck"
 scheme = "synchroniser"
 from = ["u_mgmt.u_tap_cdc.result_ready", "u_control.u_bist.bist_pass"]
 to = ["u_mgmt.u_tap_cdc.u_done_sync.stage", "u_mgmt.u_tap_cdc.u_pass_sync.stage"]
-reason = "BIST done and pass levels into tck, done one clk later than pass"
+gated_by = ["u_mgmt.u_tap_cdc.result_ready"]
+reason = "BIST done and pass levels into tck, done one clk later than pass. The fall of done also clears its synchroniser asynchronously, and only its rise is synchronised."
