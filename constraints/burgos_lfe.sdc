@@ -54,9 +54,10 @@ if {$mode eq "flow"} {
 }
 
 # scan_en is left free in the flow so that the shift paths get their hold
-# repaired at 1 GHz. It changes only with the clocks stopped or at the
-# 100 MHz shift clock, which shift mode times, so its setup at 1 GHz is
-# false. The bank's enable fanout alone would otherwise read -490 ps.
+# repaired at 1 GHz. The tester changes it at most 3 ns into a 100 MHz shift
+# cycle and gives no clock pulse before the next cycle, which shift mode
+# times, so its setup at 1 GHz is false. The bank's enable fanout
+# alone would otherwise read -490 ps.
 if {$mode eq "flow"} {
   set_false_path -setup -from [get_ports scan_en]
 }
@@ -90,14 +91,15 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Scan shift: every flop takes scan_in, clock gates are held open and the
-# reset synchronisers pass their pins. The tester holds rst_n and presetn
-# high while shifting. It loads SCAN_CONFIG through the TAP before the test
-# and then holds trst_n high in every test mode, since trst_n would clear
-# SCAN_CONFIG, so these pins are constants of their modes.
+# Scan shift: the reset synchronisers pass their pins. scan_en stays free,
+# so that its paths to every SE pin and clock gate are timed at the shift
+# clock. The tester holds it high while shifting, which opens the clock
+# gates, and holds rst_n and presetn high. It loads SCAN_CONFIG
+# through the TAP before the test and then holds trst_n high in every test
+# mode, since trst_n would clear SCAN_CONFIG, so these pins are constants of
+# their modes.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports {rst_n presetn}]
 }
 if {$mode in {shift capture bist}} {
@@ -176,8 +178,16 @@ set_output_delay {*}$outside_tck -clock_fall -min 0 [get_ports tdo]
 # test pins (north edge)
 # The chains are stitched after placement, and their ports are timed on clk,
 # the clock of the first and last elements of every chain.
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$outside_clk -max $clk_half $test_inputs
+set_input_delay {*}$outside_clk -max $clk_half [get_ports {test_mode scan_in*}]
+# The tester changes scan_en at most 3 ns into a shift cycle, earlier than
+# the other test pins, because scan_out is the AND of the chain's end with
+# scan_en and is strobed at the end of the same cycle.
+if {$mode eq "shift"} {
+  set scan_enable_delay 3000.0
+} else {
+  set scan_enable_delay $clk_half
+}
+set_input_delay {*}$outside_clk -max $scan_enable_delay [get_ports scan_en]
 # On the extracted top of top_route_4 sign-off read hold -29.3 ps at FF
 # from the scan_in ports into the chains' first scan inputs (top_signoff_2),
 # and the flow mode -31.5 ps (top_eco_1), where the global route stage had
@@ -295,9 +305,11 @@ if {$mode in {capture bist}} {
   set_max_delay 10000 -from [get_cells {u_mgmt.u_tap.scan_config*}] -to [get_clocks clk]
 }
 
-# In shift mode every flop takes scan_in, so the functional data pins of the
-# clk and pclk crossings capture nothing. Their hold across the two trees is
-# left out, and the scan links between the domains stay timed on scan_in.
+# The tester holds scan_en high on every shift pulse, so in shift mode the
+# functional data pins of the clk and pclk crossings capture nothing. They
+# capture only in capture pulses, where the pair is asynchronous and has no
+# hold check either. Their hold across the two trees is left out, and the
+# scan links between the domains stay timed on scan_in.
 if {$mode eq "shift"} {
   set clk_data [get_pins -of_objects [all_registers -clock clk -edge_triggered -cells] -filter "lib_pin_name == D"]
   set pclk_data [get_pins -of_objects [all_registers -clock pclk -edge_triggered -cells] -filter "lib_pin_name == D"]

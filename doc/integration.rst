@@ -45,7 +45,10 @@ between them that runs from west to east. The front end is at the west end of
 the spine and the result path at the east end.
 
 - The parser abuts the west edge. The ``req_`` pins are centred on the spine
-  there.
+  there, 0.144 um apart on M4, in this order from the bottom up:
+  ``req_key[191:0]``, ``req_tag[31:0]`` and ``req_valid[1:0]``, each from its
+  msb, then ``req_ready``. Lane 1's bits therefore lie below lane 0's in each
+  group.
 - The action stage abuts the east edge. The ``rsp_`` pins are centred on the
   spine there.
 - Every other pin is on the north edge. ``clk`` enters at the middle of it.
@@ -108,6 +111,9 @@ north pins        own     50% of      50% of       BUFx4_ASAP7_75t_R   10 fF
                           period      period
 ================= ======= =========== ============ =================== =======
 
+In shift mode ``scan_en`` has an input delay of 3 ns of the 10 ns tester
+cycle, because ``scan_out`` is gated by it in the same cycle.
+
 The parser and the action stage must clock their boundary registers at the
 same arrival as our port registers, measured from the ``clk`` pin. That
 figure is to be stated once the clock tree is built. It is set by the
@@ -115,7 +121,7 @@ early tap of the port registers, whose delay is only known after clock tree
 synthesis, and it will be given here from the built tree.
 
 ``req_ready``, ``rsp_valid`` and ``rsp_data`` are register outputs, and no
-output depends on an input in the same cycle. ``irq`` is a level from a
+functional output depends on an input in the same cycle. ``irq`` is a level from a
 ``clk`` register, so the chip synchronises it into the clock of its interrupt
 controller. ``tdo`` changes on the falling edge of ``tck``.
 

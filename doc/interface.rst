@@ -311,7 +311,11 @@ BYPASS      1111   1 bit          also every code not listed
 
 Shift order is LSB first (bit 0 leaves on ``tdo`` first). MBIST_CTRL and
 MBIST_RES capture values synchronised from ``clk``. A run that ends is seen as
-done within 4 TCK cycles.
+done within 4 TCK cycles. Done falls in the TAP within 8 ``clk`` cycles of
+the TCK rising edge that leaves the Update-DR which starts a run, and
+Capture-DR is two TCK cycles after that edge at the earliest, so every
+MBIST_CTRL capture after that Update-DR reads done low until the run ends,
+at any TCK rate up to 50 MHz.
 
 Partition ports (lfe_bank)
 --------------------------

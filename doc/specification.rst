@@ -226,8 +226,10 @@ urgent bank is blocked (given no lookup) in a cycle when either
   key at best).
 
 The bank then has a cycle without a lookup, in which it performs the buffered
-write or the copy read. The wait counter clears in the blocked cycle, so a
-bank is blocked for at most one cycle in every N. Blocking therefore never lowers the rate of a workload
+write or the copy read. The wait counter clears in the blocked cycle and
+stays at zero for the next four cycles, in which the busy flags that reach
+the selector still show the request served, so a bank is blocked for at most
+one cycle in every N. Blocking therefore never lowers the rate of a workload
 whose keys can go to different banks, except during table commands, which
 cost at most one stall per bank written. A copy whose reads never find an
 idle or conflicting cycle is abandoned at the end of the next epoch. An
@@ -404,10 +406,11 @@ limit of 20,000. A table command or a copy abort in progress at the start can
 delay the run by up to about 100 cycles, so a second poll may be needed.
 
 The TAP reads MBIST_RES and MBIST_CTRL[2] as zero while done is low. A
-request drops done at once, and the results and pass flag change only when
-the run starts, at least 80 ``clk`` cycles later. That is four TCK periods,
-more than the three TCK cycles that the done synchroniser needs to fall, so a
-capture never sees done high with changing results.
+request drops done at once, and two ``clk`` cycles later the TAP crossing
+clears its copy of done in ``tck`` asynchronously, at any TCK rate and with
+TCK stopped. The results and pass flag change only when the run starts, at
+least 80 ``clk`` cycles after the request, so a capture never sees done high
+with changing results.
 
 Resets and crossings
 --------------------
@@ -430,7 +433,8 @@ TAP crossing. The BIST start request from the TAP uses the same handshake.
 Its ``tck`` side flops are not scanned and are reset asynchronously by
 ``trst_n`` and by ``rst_n``, so they clear even while TCK is stopped. Done and
 pass are synchronised into ``tck``, and the 288 result bits are captured while
-done is high and stable.
+done is high and stable. The fall of done also clears its synchroniser
+asynchronously, so only its rise waits for TCK edges.
 
 =========== ================================================= ==============
 reset       what it clears                                    minimum length
@@ -608,4 +612,19 @@ commit      unit            reason
                             column to column and back. The OR now runs column
                             by column with each column's result kept. The
                             logic is unchanged.
+15cd9e4     lfe_apb,        The bench run ``unaligned_local`` found reads of
+            lfe_mgmt        0x001 to 0x003 and 0x005 to 0x007 answered with
+                            the ID or LOCAL_STATUS and no ``pslverr``: the
+                            local decode never saw ``paddr[1:0]``.
+fc8ee81     lfe_selector    The bench run ``wait_limit_write`` found a table
+                            write stalling the input 3 times at WAIT_LIMIT 0
+                            and 1 and twice at 2 to 4: the wait counter
+                            counted the busy flag on its way back from the
+                            bank after a block. It now holds at zero for
+                            those four cycles.
+41eaa61     lfe_tap_cdc,    The bench run ``bist_capture_race`` found an
+            lfe_bist_ctrl   MBIST_RES capture taking the results of a run in
+                            progress with TCK at 1 MHz or stopped. The fall
+                            of done now clears the ``tck`` synchroniser
+                            asynchronously.
 =========== =============== ==================================================

@@ -45,7 +45,9 @@ proc place_edge {names edge layer center tracks} {
 }
 
 # WEST EDGE: REQUEST LINK
-# Lane 1 above lane 0, both centred on the spine.
+# From the bottom up, req_key, req_tag and req_valid, each from its msb, so
+# that lane 1 lies below lane 0 in every group, and req_ready on top, all
+# centred on the spine.
 set west [concat \
   [port_bits req_key*] [port_bits req_tag*] [port_bits req_valid*] [port_bits req_ready]]
 place_edge $west west M4 $spine_middle 3
