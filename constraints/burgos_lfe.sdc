@@ -54,8 +54,8 @@ if {$mode eq "flow"} {
 }
 
 # scan_en is left free in the flow so that the shift paths get their hold
-# repaired at 1 GHz. The tester changes it at most 3 ns into a 100 MHz shift
-# cycle and gives no clock pulse before the next cycle, which shift mode
+# repaired at 1 GHz. The tester changes it at most half a 100 MHz shift
+# cycle in and gives no clock pulse before the next cycle, which shift mode
 # times, so its setup at 1 GHz is false. The bank's enable fanout
 # alone would otherwise read -490 ps.
 if {$mode eq "flow"} {
@@ -178,16 +178,8 @@ set_output_delay {*}$outside_tck -clock_fall -min 0 [get_ports tdo]
 # test pins (north edge)
 # The chains are stitched after placement, and their ports are timed on clk,
 # the clock of the first and last elements of every chain.
-set_input_delay {*}$outside_clk -max $clk_half [get_ports {test_mode scan_in*}]
-# The tester changes scan_en at most 3 ns into a shift cycle, earlier than
-# the other test pins, because scan_out is the AND of the chain's end with
-# scan_en and is strobed at the end of the same cycle.
-if {$mode eq "shift"} {
-  set scan_enable_delay 3000.0
-} else {
-  set scan_enable_delay $clk_half
-}
-set_input_delay {*}$outside_clk -max $scan_enable_delay [get_ports scan_en]
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$outside_clk -max $clk_half $test_inputs
 # On the extracted top of top_route_4 sign-off read hold -29.3 ps at FF
 # from the scan_in ports into the chains' first scan inputs (top_signoff_2),
 # and the flow mode -31.5 ps (top_eco_1), where the global route stage had
@@ -202,6 +194,17 @@ set_input_delay {*}$outside_clk -min 0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside_clk -min $scan_in_min [get_ports scan_in*]
 set_output_delay {*}$outside_clk -max $clk_half [get_ports scan_out*]
 set_output_delay {*}$outside_clk -min 0 [get_ports scan_out*]
+
+# scan_out is the AND of a chain's end with scan_en. The tester compares
+# scan_out only from the cycle after a change of scan_en (the test note), so
+# the path from scan_en to scan_out has two shift cycles. The scan testbench
+# asserts that no compared bit is taken within a cycle of that change.
+if {$mode eq "shift"} {
+  # scan_en to scan_out, compared a cycle later
+  set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out*]
+  # scan_en to scan_out, hold at the launch edge
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out*]
+}
 
 # RESETS
 # rst_n, presetn and trst_n are asynchronous at the pins, and each one is
@@ -291,16 +294,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # SCAN_CONFIG is loaded through the TAP before a scan test and holds in its
-# falling-edge update register while clk runs: in capture tck is stopped,
-# and in a BIST run it stays at 0 from the Test-Logic-Reset that opens the
-# TAP sequence, at least 16 tck cycles before bist_start reaches the banks.
-# Its paths into clk through the banks' SRAM bypass are therefore bounded by
-# 10 ns in capture and bist, like the resets that the tester changes with the
-# clocks stopped, in place of the crossing bound of one clk period. At 1 ns
-# flat timing read -87.2 ps into u_read.read_data in both modes
-# (top_checks_4). Functional mode holds test_mode low, which gates SCAN_CONFIG
-# off the bypass, and the flow keeps the 1 ns bound.
-if {$mode in {capture bist}} {
+# falling-edge update register while clk runs: in shift and capture tck is
+# stopped, and in a BIST run it stays at 0 from the Test-Logic-Reset that
+# opens the TAP sequence, at least 16 tck cycles before bist_start reaches
+# the banks. Its paths into clk through the banks' SRAM bypass are therefore
+# bounded by 10 ns in shift, capture and bist, like the resets that the
+# tester changes with the clocks stopped, in place of the crossing bound of
+# one clk period. At 1 ns flat timing read -87.2 ps into u_read.read_data in
+# capture and bist (top_checks_4). Functional mode holds test_mode low, which
+# gates SCAN_CONFIG off the bypass, and the flow keeps the 1 ns bound.
+if {$mode in {shift capture bist}} {
   # SCAN_CONFIG, static while clk runs
   set_max_delay 10000 -from [get_cells {u_mgmt.u_tap.scan_config*}] -to [get_clocks clk]
 }

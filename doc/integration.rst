@@ -111,8 +111,8 @@ north pins        own     50% of      50% of       BUFx4_ASAP7_75t_R   10 fF
                           period      period
 ================= ======= =========== ============ =================== =======
 
-In shift mode ``scan_en`` has an input delay of 3 ns of the 10 ns tester
-cycle, because ``scan_out`` is gated by it in the same cycle.
+``scan_out`` is gated by ``scan_en``, so in shift mode it is compared only
+from the tester cycle after a change of ``scan_en``.
 
 The parser and the action stage must clock their boundary registers at the
 same arrival as our port registers, measured from the ``clk`` pin. That

@@ -50,10 +50,11 @@ In shift mode one 100 MHz tester clock is applied at ``clk`` and ``pclk`` in
 phase, so the chains that pass between the two clock trees shift as one
 synchronous design. The clock is high for the first 3 ns of each 10 ns
 period. The tester drives ``scan_in`` after the middle of the period and
-strobes ``scan_out`` at the middle of the period. It changes ``scan_en`` at
-most 3 ns after a rising edge and gives no clock pulse, shift or capture,
-before the next period's rising edge, so ``scan_en`` has 7 ns to settle at
-every SE pin and clock gate, which shift mode times. The lockup latch at each
+strobes ``scan_out`` at the middle of the period. It changes ``scan_en`` no
+later than the middle of a period, gives no clock pulse, shift or capture,
+before the next period's rising edge, and compares ``scan_out`` only from the
+period after the change. ``scan_en`` thus has 5 ns to settle at every SE pin
+and clock gate, and a period more at ``scan_out``. Shift mode times both. The lockup latch at each
 ``scan_out`` bit follows its chain while the clock is low, so the short high
 phase gives it 2 ns to reach the pin.
 

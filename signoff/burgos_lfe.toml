@@ -92,10 +92,10 @@ reason = "scan_in drives only the scan inputs of the chains' first elements, at 
 
 [[crossing]]
 scheme = "static"
-modes = ["capture", "bist"]
+modes = ["shift", "capture", "bist"]
 from = ["u_mgmt.u_tap.scan_config"]
 to = ["u_bank[*].u_bank.scan_ram_bypass"]
-reason = "SCAN_CONFIG is loaded through the TAP before the scan test and holds in its falling-edge update register while tck stays stopped for capture. A BIST run needs it at 0, and the Test-Logic-Reset that opens the TAP sequence is the only point where it can change, at least 16 tck cycles before bist_start reaches the banks. Functional mode never sees it, because test_mode gates it in lfe_mgmt."
+reason = "SCAN_CONFIG is loaded through the TAP before the scan test and holds in its falling-edge update register while tck stays stopped for shift and capture. A BIST run needs it at 0, and the Test-Logic-Reset that opens the TAP sequence is the only point where it can change, at least 16 tck cycles before bist_start reaches the banks. Functional mode never sees it, because test_mode gates it in lfe_mgmt."
 
 [[crossing]]
 scheme = "qualified"
@@ -220,3 +220,9 @@ from = ["u_mgmt.u_tap_cdc.result_ready", "u_control.u_bist.bist_pass"]
 to = ["u_mgmt.u_tap_cdc.u_done_sync.stage", "u_mgmt.u_tap_cdc.u_pass_sync.stage"]
 gated_by = ["u_mgmt.u_tap_cdc.result_ready"]
 reason = "BIST done and pass levels into tck, done one clk later than pass. The fall of done also clears its synchroniser asynchronously, and only its rise is synchronised."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_mgmt.u_tap_cdc.result_ready"]
+to = ["u_mgmt.u_tap_cdc.u_done_sync.stage"]
+reason = "The fall of done in clk clears the done synchroniser in tck asynchronously, so that the TAP stops taking results at once whatever the TCK rate. Its release comes with done high at the first stage's input, so only that stage can see it close to a tck edge."

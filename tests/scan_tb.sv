@@ -61,6 +61,8 @@ module scan_tb;
   // PATTERN
   logic [CHAINS-1:0] applied [CYCLES];
   logic [CHAINS-1:0] observed [CYCLES];
+  bit settled [CYCLES];                     // taken a tester cycle or more after scan_en changed
+  realtime enable_changed;
   integer seed = 1;
   int flops = -1;                           // scan flops in the netlist
   bit shifted = 1'b0;
@@ -80,10 +82,12 @@ module scan_tb;
   initial begin
     @(negedge tester_clock);
     scan_en = 1'b1;
+    enable_changed = $realtime;
     for (int k = 0; k < CYCLES; k++) begin
       scan_in = applied[k];
       #(PERIOD_NS / 2 - 1.0);
       observed[k] = scan_out;
+      settled[k] = ($realtime - enable_changed) >= PERIOD_NS;
       @(negedge tester_clock);
     end
     shifted = 1'b1;
@@ -139,6 +143,10 @@ module scan_tb;
         errors++;
       end else if (inverted != length[0]) begin
         $display("ERROR chain %0d: %0d flops but the data comes back %s", chain, length, inverted ? "inverted" : "true");
+        errors++;
+      end else if (!settled[length]) begin
+        // Shift mode gives the path from scan_en to scan_out two cycles.
+        $display("ERROR chain %0d: bit %0d compared within a tester cycle of a change of scan_en", chain, length);
         errors++;
       end else begin
         $display("scan: chain %0d shifts through %0d flops, %s", chain, length, inverted ? "inverted" : "true");
