@@ -132,3 +132,9 @@ burgos_lfe,top_eco_route_3,bdacaa7,eco,5.4,0,3.0,,0,,,make top-eco-vt in make's 
 burgos_lfe,top_eco_route_4,2d2d6dc,eco,5.4,0,3.0,,0,,,second routing ECO pass on top_eco_route_3 (make top-redo-eco-route ECO_ROUTE_FROM=eco_close_routed ECO_ROUTE_LOG=eco_route_2 then the final report top-redo-eco-close ECO_CLOSE_NAME=eco_close_routed_2 the final report and the GDS one by one; 12 threads; 64 minutes): one BUFx12f_SL for the clock pin at 63.9 ps; 2 nets routed to 0 violations in 4 iterations (19 1 1 0; 32.2 minutes); sign-off ECO 1 swap (FF hold +0.09 to +3.00 ps): SS setup +5.43 ps; no pin over 320 ps (worst 314.9 ps at SS); no bank pin over 320 ps (worst 279.7 ps); clock pins worst 57.4 ps at TT
 burgos_lfe,top_checks_8,2d2d6dc,checks,5.3,0,-1.2,,,,61572,make check-scan check-bist check-flat and check-targets on top_eco_route_4 with bank_route_5 (flat and targets on top_signoff_9's folder once its parasitics passed): SCAN PASS (106 chains of 277 to 291); BIST PASS (TAP 9500 clk cycles; APB 2800); flat setup passes in every run (SS +5.3 ps in func capture and bist; shift +377.9 ps) and FF hold fails (-1.2 ps on 2 endpoints in func capture and bist; -0.1 ps on 1 in shift; top scan_in ports into bank 6's chains); targets fail on scan wiring (bank 3.05%; top with banks 3.17%) bank skew 134.1 ps and flat skew 333.6 ps SS 205.9 ps FF; SLVT 3.1% of 189556 cells (top alone 9.6% of 61572)
 burgos_lfe,top_signoff_9,2d2d6dc,signoff,5.4,0,3.0,,0,8670,61572,SIGNOFF PASS on top_eco_route_4 with 29 passed (-j 9 --record; 55 minutes) on the views of bank_views_1 and bank_signoff_11: slack in every mode and corner (setup +5.433 ps SS; hold +2.995 ps FF); electrical 25 of 25 (no bank pin over its 320 ps limit); clocks 44 of 44; routing lvs parasitics pass; drc 0 violations in 370 of 1848 windows (3300 s); IR 1.17% (VSS; VDD 0.98%); power 115.6 mW
+lfe_bank,test_bank_s2,d9ef264,bench,,,,,,,,bench 15 of 15; coverage 100% lines and 100% branches; mutants 30 of 30 and 20 of 20 (make test; bank RTL unchanged)
+burgos_lfe,test_top_s4,d9ef264,bench,,,,,,,,bench 17 of 17 with the runs unaligned_local wait_limit_write and bist_capture_race and the mended APB decode bounded wait and TAP crossing; coverage 96.97% lines and 93.24% branches; mutants 30 of 30 and 18 of 20 (make test); FOUR-STATE PASS (make check-four-state on the RTL)
+lfe_bank,bank_route_6,448f983,finish,9.8,0,8.3,0,0,2301,16020,make bank-views from an empty build folder on a new machine with scan_in's minimum input delay at 0 and scan_en free in shift (44c90d5) in 60 minutes (4 threads): detailed route 0 violations after 7 iterations (30 minutes); the routed ECO found setup -1.80 ps extracted and took 1 slew buffer and 1 threshold swap with 3 nets routed again to 0 violations; 22 cells more than bank_route_5 (hold buffers on the scan_in paths)
+lfe_bank,bank_views_2,448f983,views,,,,,,,,written by the same make from bank_route_6: 18 sessions of write_timing_model (slow fast typ at 5 20 50 100 200 320 ps; no driving cell) joined into 3004 check tables and a 320 ps max_transition on 753 data inputs for each corner (4 minutes)
+lfe_bank,bank_signoff_12,448f983,signoff,9.8,0,8.3,0,0,2301,16020,SIGNOFF PASS on bank_route_6 (27 passed; -j 3 --record; 28 minutes alongside the top's flow): setup +9.808 ps; hold +8.318 ps; 8 exceptions; electrical 25 of 25; slack 72 of 72; drc lvs ir crossings pass
+burgos_lfe,top_place_12,d9ef264,place,,,,,,,,make top-route from an empty top folder on bank_views_2 with the mended RTL: synthesis to placement 15 minutes; the early sign-off run on its placed database failed sdc on scan_en's 3 ns input delay in shift (limit at least 50%) and the crossings check (on a copy of the configuration pointed at 3_place.odb) found result_ready into u_done_sync's clear and SCAN_CONFIG into the banks' bypass in shift unlisted; with 159474a both pass (sdc 40 of 40; constrained 33; exceptions 3; crossings 33 of 33)
