@@ -15,28 +15,24 @@ IEEE 1149.1 TAP and full scan.
 
 ![The routed top burgos_lfe after its ECOs, run top_eco_route_4](runs/top_eco_route_4.png)
 
-The bank passes the sign-off command (SIGNOFF PASS, bank_signoff_11 on
-bank_route_5). Its timing views give each input check as a table over the
-input's transition from 5 to 320 ps, with 320 ps as each data input's
-limit, and are written without a driving cell (bank_views_1,
-runs/bank_views_1.rst). The earlier views held every check at about 15 ps
-and set no limit, so the top reached 1,330 bank pins at up to 718 ps and
-flat timing read setup -11.0 ps into bank 7 where the top's sign-off read
-+3.3 ps (top_checks_7, top_views_probe_1). The top was rebuilt from
-synthesis on the new views (top_grt_15, top_route_10) and closed by the
-ECO stage of `make top-eco-vt`, whose routing ECO now takes a second pass
-(top_eco_route_3, top_eco_route_4): its own timing sessions read setup
-+5.4 ps at SS, hold +3.0 ps at FF, no pin over its limit and no clock pin
-over 60 ps. Both levels pass the sign-off command on the current RTL and
-views: the top in a whole run in every mode (SIGNOFF PASS with 29 checks,
-top_signoff_9 on top_eco_route_4), with setup +5.4 ps at SS, hold +3.0 ps
-at FF, no pin over its limit, and sign-off's DRC (on the deck's 370 of
-1,848 windows), LVS and routing checks passing. Flat timing now passes setup in every
-run (+5.3 ps at SS) and misses hold at FF by 1.2 ps on two scan inputs
-that feed bank 6's chains directly (top_checks_8). Scan wiring (3.05% in
-the bank, 3.17% with the top) and clock skew (134 ps in the bank,
-334 ps flat) are still missed, and with flat hold stand in
-`signoff/pending`.
+Current state (commit of this README; runs in `runs/runs.csv`,
+record in runs/bank_route_6.rst): three RTL faults were mended after
+freeze (unaligned local APB addresses, the bounded wait after a block, the
+TAP's capture of BIST results during a new run), each with a bench run that
+failed before it (test_top_s4: bench 17 of 17, coverage 96.97% and 93.24%,
+mutants 30 of 30 and 18 of 20). The bank's `scan_in` minimum input delay is
+0 and `scan_en` is timed in shift mode at both levels. The bank was rebuilt
+on these constraints and passes the sign-off command (SIGNOFF PASS,
+bank_signoff_12 on bank_route_6: setup +9.8 ps, hold +8.3 ps). The top was
+rebuilt from synthesis on the mended RTL and routes clean, but the ECO
+stage leaves setup at -80.4 ps at SS and hold at -2.8 ps (func) and
+-9.4 ps (shift) at FF (top_grt_16, top_route_11, top_eco_route_5), where
+the same flow gave -47.4 ps at global route before (top_grt_15). The cause
+is not found. The top's sign-off and the project's own checks have not
+been run on the mended RTL, so the top is not signed off at this commit;
+top_signoff_9 (SIGNOFF PASS) and top_checks_8 are of the RTL before the
+mends (2d2d6dc). Scan wiring (3.09% in the bank) and clock skew
+(135.6 ps in the bank) are still missed (targets_bank_6).
 
 The route before, top_route_8, stalled in the detailed router above bank
 5's pin edge. The cause was the spine's worst cut: at x = 275 um 2,487
@@ -75,8 +71,8 @@ free_race_mutants the same run with the bench that adds `free_race`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +5.8 ps (SS), hold +9.8 ps (FF), extracted | bank_route_5, bank_signoff_11 |
-| clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted, every mode, on the bank's slew-indexed views: setup +5.4 ps at SS, hold +3.0 ps at FF; flat over both levels setup +5.3 ps at SS (passes) and hold -1.2 ps at FF on 2 endpoints, scan inputs into bank 6 (fails; -0.1 ps in shift) | top_signoff_9, top_checks_8 |
+| clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +9.8 ps (SS), hold +8.3 ps (FF), extracted | bank_route_6, bank_signoff_12 |
+| clock, top | 1.0 GHz at SS, 5% OCV, every mode | on the mended RTL: ECO stage's sessions setup -80.4 ps at SS, hold -9.4 ps at FF (fails; sign-off not run); before the mends, extracted, every mode, on the bank's slew-indexed views: setup +5.4 ps at SS, hold +3.0 ps at FF; flat over both levels setup +5.3 ps at SS (passes) and hold -1.2 ps at FF on 2 endpoints, scan inputs into bank 6 (fails; -0.1 ps in shift) | top_eco_route_5; top_signoff_9, top_checks_8 |
 | throughput | 2 lookups a cycle | 2.000 | bench `workload` |
 | latency | at most 14, equal from every bank | 12 from every bank | bench `workload` |
 | cells | about 177,000 | 189,556 routed (top 61,572 and 8 banks of 15,998, taps and fill apart); synthesis 44,466 top, 11,147 bank | top_checks_8, bank_signoff_11 |
@@ -92,8 +88,8 @@ free_race_mutants the same run with the bench that adds `free_race`.
 | routing | DRC-clean GDS | bank clean; top 0 router violations after the route and both routing ECO passes and 0 DRC violations in the deck's 370 of 1,848 windows | bank_route_5, top_route_10, top_eco_route_4, top_signoff_9 |
 | memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles from the TAP, 2,800 from APB, on the final netlists of top_eco_route_4 and bank_route_5; stuck SRAMs found (BIST PASS) | top_checks_8 |
 | scan shift | every chain | 106 chains shift through on the final netlists (SCAN PASS) | top_checks_8 |
-| mutants | 85% and 70% | top 29 of 30, 18 of 20; bank 30 of 30, 20 of 20 | test_top_s3, bank_route_3 |
-| coverage | 90% lines and branches | top 96.8% and 93.1%; bank 100% and 100% | test_top_s3, bank_route_3 |
+| mutants | 85% and 70% | top 30 of 30, 18 of 20; bank 30 of 30, 20 of 20 | test_top_s4, test_bank_s2 |
+| coverage | 90% lines and branches | top 96.97% and 93.24%; bank 100% and 100% | test_top_s4, test_bank_s2 |
 
 ## What is closed and what is open
 
