@@ -147,7 +147,8 @@ The shift-mode hold misses are on SE pins of ``u_spine_ctl``, which the
 free ``scan_en`` now times, and on D pins that func mode misses as well.
 
 The second pass (8 nets, routed clean) ended the stage at setup -80.44 ps
-at SS and no clock pin over 60 ps, and the GDS was written
+at SS, hold -2.77 ps (func) and -9.44 ps (shift) at FF
+and no clock pin over 60 ps, and the GDS was written
 (top_eco_route_5). Sign-off's whole run and the project's own checks were
 not run on it: the session ran out of time, so the top's sign-off on the
 mended RTL is open, and top_signoff_9 and top_checks_8 stand only for the

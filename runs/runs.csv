@@ -141,4 +141,4 @@ burgos_lfe,top_place_12,d9ef264,place,,,,,,,,make top-route from an empty top fo
 lfe_bank,targets_bank_6,a0f91af,checks,9.7,0,8.3,,,,16016,python3 scripts/check_targets.py lfe_bank on bank_route_6: scan wiring 3.09% (3979 of 128906 um; fails); clock skew 135.6 ps at SS (fails) and 80.0 ps at FF; insertion 139.7 to 275.2 ps at SS; chains 9 of 290 to 291 flops; slack passes in every mode (shift SS setup 2873.7 ps with scan_en timed); 0% SLVT
 burgos_lfe,top_grt_16,159474a,grt,-117.9,-16488,4.2,0,,,,global route stage of top_place_12 (make top-route): 654 buffers on 368 nets for slew; setup repair from -245.5 ps on 3306 endpoints to -117.9 ps on 768 (top_grt_15: -212.1 on 1806 to -47.4); 1748 hold buffers for 1880 endpoints (855), after which setup -144.5 ps; balance target 650.1 ps with 30 of 225 branches more than 10 ps late; cause of the difference not found
 burgos_lfe,top_route_11,159474a,drt,-97.0,-1048,,0,0,,,detailed route of top_grt_16 (12 threads; 78 minutes): 39350 9475 6547 ... 43 40 40 ... 1 0 violations, clean after iteration 12; flow-mode slack on the extracted route -97.0 ps (TNS -1.05 ns) on req_valid[1] into the ingress main gate's enable, whose OA33 stands at x = 194 um against the gate at 52 um and the pin at 0
-burgos_lfe,top_eco_route_5,159474a,eco,-80.4,,-11.5,,0,,,make top-eco-vt on top_route_11: 276 threshold swaps; sign-off ECO 166 6 0 swaps (SS setup -79.78 ps; FF hold -1.51 func and -8.19 shift on SE pins of u_spine_ctl); routing ECO 8 buffers (5 on clock nets) routed clean after one DRT-1231; second pass clean; stage ends at SS setup -80.44 ps and FF hold -11.5 ps; GDS written; sign-off and own checks not run (session time)
+burgos_lfe,top_eco_route_5,159474a,eco,-80.4,,-9.4,,0,,,make top-eco-vt on top_route_11: 276 threshold swaps; sign-off ECO 166 6 0 swaps (SS setup -79.78 ps; FF hold -1.51 func and -8.19 shift on SE pins of u_spine_ctl); routing ECO 8 buffers (5 on clock nets) routed clean after one DRT-1231; second pass clean; stage ends at SS setup -80.44 ps and FF hold -2.77 ps in func and -9.44 ps in shift; GDS written; sign-off and own checks not run (session time)
