@@ -48,6 +48,7 @@ signoff:
 	$(MAKE) top-route
 	$(MAKE) top-finish
 	$(MAKE) top-eco-vt
+	$(MAKE) top-eco-patch
 	$(MAKE) signoff-runs
 
 signoff-runs:

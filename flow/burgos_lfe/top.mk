@@ -37,7 +37,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 TOP_STAGES = synth floorplan place cts route finish
 
-.PHONY: top-cut-demand top-eco top-redo-eco top-eco-vt top-redo-eco-vt top-redo-eco-close top-redo-eco-route top-grt top-grt-steps top-grt-probe top-picture top-power-sources top-views $(addprefix top-,$(TOP_STAGES)) top-netlist top-placed top-congestion top-early top-clean
+.PHONY: top-cut-demand top-eco top-redo-eco top-eco-vt top-redo-eco-vt top-eco-patch top-redo-eco-patch top-redo-eco-route-fresh top-redo-eco-close top-redo-eco-route top-grt top-grt-steps top-grt-probe top-picture top-power-sources top-views $(addprefix top-,$(TOP_STAGES)) top-netlist top-placed top-congestion top-early top-clean
 
 top-views: $(TOP_BANK_VIEWS)/lfe_bank.lef
 
@@ -205,6 +205,11 @@ top-redo-eco-route:
 	  cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_eco.odb && \
 	  cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_1_fill_eco.sdc; \
 	fi
+	$(MAKE) top-redo-eco-route-fresh
+
+# The detailed route of 6_1_fill_eco.odb and its fill, as above
+top-redo-eco-route-fresh:
+	mkdir -p $(TOP_WORK)/$(ECO_ROUTE_FROM)
 	rm -f $(TOP_WORK)/$(ECO_ROUTE_FROM)/route.ripup; \
 	for try in 1 2 3 4 5; do \
 	  if $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(abspath flow/common/eco_route_fresh.tcl) \
@@ -216,6 +221,44 @@ top-redo-eco-route:
 	  echo "eco_route: no access to $$pin; its net is routed again"; \
 	  echo "$$pin" >> $(TOP_WORK)/$(ECO_ROUTE_FROM)/route.ripup; \
 	done; exit 1
+
+# PATCH ECO
+# The edits of TOP_ECO_PATCH (netlist and placement edits named for the
+# database that make top-eco-vt writes) on that database: eco.tcl applies
+# them (eco_patch_edits.tcl), legalises the new and moved cells with every
+# other cell locked and takes the wires of the nets they change, which the
+# routing ECO's detailed route then routes again. The final report, the
+# sign-off ECO on the extracted wires (eco_close_patch) and the GDS follow.
+# The stage starts from the threshold ECO's database and parasitics, kept
+# as 6_1_fill_vt.odb and 6_final_vt.spef, so that patches never stack, and
+# runs again when the patch, its scripts or that database change.
+TOP_ECO_PATCH = flow/burgos_lfe/eco_patch.txt
+ECO_PATCH_SCRIPTS = $(addprefix flow/common/,eco_patch_edits.tcl eco.tcl eco_load.tcl eco_route_fresh.tcl)
+top-eco-patch: top-eco-vt
+	inputs=$$(cat $(TOP_RESULTS)/6_eco_vt.inputs $(TOP_ECO_PATCH) $(ECO_PATCH_SCRIPTS) | sha256sum | cut -d' ' -f1); \
+	if [ "$$inputs" != "$$(cat $(TOP_RESULTS)/6_eco_patch.inputs 2>/dev/null)" ]; then \
+	  rm -f $(TOP_RESULTS)/6_eco_patch.inputs && \
+	  if [ ! -f $(TOP_RESULTS)/6_1_fill_vt.odb ] || [ $(TOP_RESULTS)/6_eco_vt.inputs -nt $(TOP_RESULTS)/6_1_fill_vt.odb ]; then \
+	    cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_RESULTS)/6_1_fill_vt.odb && \
+	    cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_1_fill_vt.sdc && \
+	    cp $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final_vt.spef; \
+	  fi && \
+	  cp $(TOP_RESULTS)/6_1_fill_vt.odb $(TOP_RESULTS)/6_1_fill.odb && \
+	  cp $(TOP_RESULTS)/6_1_fill_vt.sdc $(TOP_RESULTS)/6_1_fill.sdc && \
+	  cp $(TOP_RESULTS)/6_final_vt.spef $(TOP_RESULTS)/6_final.spef && \
+	  $(MAKE) top-redo-eco-patch && \
+	  echo "$$inputs" > $(TOP_RESULTS)/6_eco_patch.inputs; \
+	fi
+
+top-redo-eco-patch:
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco_patch \
+	  ECO_SDC=$(abspath constraints/burgos_lfe.sdc) ECO_HOLD=0 ECO_EDITS=$(abspath flow/common/eco_patch_edits.tcl) \
+	  ECO_PATCH=$(abspath $(TOP_ECO_PATCH)) ECO_ROUTE_DB=6_1_fill_eco.odb
+	$(MAKE) top-redo-eco-route-fresh ECO_ROUTE_FROM=eco_patch ECO_ROUTE_LOG=eco_patch_route ROUTE_VIOLATIONS=
+	$(TOP_ORFS) do-6_report
+	$(MAKE) top-redo-eco-close ECO_CLOSE_NAME=eco_close_patch
+	$(TOP_ORFS) do-6_report
+	$(TOP_ORFS) do-gds
 
 # The sign-off ECO alone on the filled database as it stands; its timing and
 # choices are in $(TOP_WORK)/$(ECO_CLOSE_NAME) and its log in
