@@ -142,3 +142,6 @@ lfe_bank,targets_bank_6,a0f91af,checks,9.7,0,8.3,,,,16016,python3 scripts/check_
 burgos_lfe,top_grt_16,159474a,grt,-117.9,-16488,4.2,0,,,,global route stage of top_place_12 (make top-route): 654 buffers on 368 nets for slew; setup repair from -245.5 ps on 3306 endpoints to -117.9 ps on 768 (top_grt_15: -212.1 on 1806 to -47.4); 1748 hold buffers for 1880 endpoints (855), after which setup -144.5 ps; balance target 650.1 ps with 30 of 225 branches more than 10 ps late; cause of the difference not found
 burgos_lfe,top_route_11,159474a,drt,-97.0,-1048,,0,0,,,detailed route of top_grt_16 (12 threads; 78 minutes): 39350 9475 6547 ... 43 40 40 ... 1 0 violations, clean after iteration 12; flow-mode slack on the extracted route -97.0 ps (TNS -1.05 ns) on req_valid[1] into the ingress main gate's enable, whose OA33 stands at x = 194 um against the gate at 52 um and the pin at 0
 burgos_lfe,top_eco_route_5,159474a,eco,-80.4,,-9.4,,0,,,make top-eco-vt on top_route_11: 276 threshold swaps; sign-off ECO 166 6 0 swaps (SS setup -79.78 ps; FF hold -1.51 func and -8.19 shift on SE pins of u_spine_ctl); routing ECO 8 buffers (5 on clock nets) routed clean after one DRT-1231; second pass clean; stage ends at SS setup -80.44 ps and FF hold -2.77 ps in func and -9.44 ps in shift; GDS written; sign-off and own checks not run (session time)
+burgos_lfe,top_signoff_10,995ff07,signoff,-80.4,,-21.2,,,8636,,sign-off run on top_eco_route_5 without drc and the RTL checks (--only lock design size equiv structure crossings placement macros grid routing antenna power ir lvs corners parasitics slack clocks electrical sdc constrained exceptions levels goals; -j 6; about 25 minutes): SIGNOFF FAIL with 21 passed; slack fails on setup at SS on four clock-gate enables (u_ingress main gate -80.4 ps from req_valid[0]; skid gate -44.5; u_spine_ctl result gate column 0 -36.7; u_dir data gate 1 column 0 -14.7) and on hold or removal within 3 ps on 50 pins (shift: scan_en into 21 SE pins of u_spine_ctl and u_hits down to -21.2 ps at SS -14.4 at TT -9.4 at FF; func capture bist at FF: request ports into the ingress skid registers down to -2.8 ps; capture bist at FF and TT: presetn into u_mgmt.u_apb_reset removal -2.0 ps); electrical clocks crossings routing lvs parasitics ir (1.17%) power (115.4 mW) pass; goals errs for want of the bench figure (bench not in the run)
+burgos_lfe,top_eco_patch_1,7e821f7,eco,-18.8,,2.4,,0,,,make top-redo-eco-patch on top_eco_route_5 (the body of make top-eco-patch): 80 edits of flow/burgos_lfe/eco_patch.txt (a copy of one OA21 and moves of two gates to the ingress clock gates; 21 BUFx12f; a NOR2 moved; 50 delay cells; 2 buffers removed); 74 cells legalised with every other cell locked (at most 0.8 um); 119 nets routed again in 26 minutes (637 51 48 0 violations); the sign-off ECO's first round chose no swap: SS func setup -18.83 ps on req_valid[1] into u_frontend.fe_idle (every other endpoint +4.4 ps or more), TT func +91.3 ps, FF hold +2.40 ps in func and shift; the four clock-gate enables pass (main +86.0 ps at the OA21 copy's output, skid +36.4 ps)
+burgos_lfe,top_signoff_11,7e821f7,signoff,-18.8,,,,,,,sign-off run on a copy of top_eco_patch_1's database and GDS (--only lock design structure equiv placement routing antenna drc lvs corners parasitics slack clocks electrical; -j 4): slack fails only on setup at SS on req_valid[1] into u_frontend.fe_idle (-18.8 ps in func capture and bist; 1 endpoint); every hold and removal passes in every mode and corner; lvs parasitics electrical (25 of 25) corners structure placement design pass
