@@ -4,19 +4,20 @@ burgos_lfe,bench_lookups_per_cycle,2
 burgos_lfe,bench_tap_bist_cycles,9494
 burgos_lfe,bench_window_end_ns,9678
 burgos_lfe,bench_window_start_ns,5710
-burgos_lfe,cell_area_um2,8669.88
+burgos_lfe,cell_area_um2,8644.25
 burgos_lfe,core_area_um2,176742
 burgos_lfe,die_area_um2,177871
-burgos_lfe,excepted_endpoints,19492
-burgos_lfe,exceptions,27
-burgos_lfe,hold_slack_ns,0.002995
+burgos_lfe,excepted_endpoints,19848
+burgos_lfe,exceptions,28
+burgos_lfe,hold_slack_ns,0.002061
 burgos_lfe,max_delays_ns,30.85
+burgos_lfe,multicycles,3
 burgos_lfe,period_ns,1
-burgos_lfe,power_mw,115.599
-burgos_lfe,setup_slack_ns,0.005433
-burgos_lfe,synth_cells,44466
-burgos_lfe,timed_endpoints,102211
-burgos_lfe,wire_length_um,1.53108e+06
+burgos_lfe,power_mw,115.474
+burgos_lfe,setup_slack_ns,0.004029
+burgos_lfe,synth_cells,44522
+burgos_lfe,timed_endpoints,112172
+burgos_lfe,wire_length_um,1.55178e+06
 lfe_bank,bench_cycles,3968
 lfe_bank,bench_lookups_per_cycle,2
 lfe_bank,bench_tap_bist_cycles,9494

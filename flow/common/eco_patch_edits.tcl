@@ -14,6 +14,9 @@
 #   delay CELL NEW PIN        a buffer NEW of CELL that drives PIN alone,
 #                             at PIN's cell (a hold delay)
 #   remove INST               INST, which must drive no pin any more
+#   reroute PIN               the net on PIN loses its wires, so that the
+#                             routing ECO routes it again (a marker of the
+#                             sign-off deck that the router does not see)
 #
 # Pins are named INST/PIN as sign-off names them (plain brackets). Every
 # edit is checked as it is made, and an edit that does not apply stops the
@@ -208,6 +211,17 @@ foreach line $patch_lines {
       }
       lassign [[$load getInst] getLocation] x y
       patch_buffer $cell $new [expr {double($x) / $patch_dbu}] [expr {double($y) / $patch_dbu}] [list $load]
+    }
+    reroute {
+      if {[llength $args] != 1} {
+        error "eco_patch_edits: line $patch_number: reroute PIN"
+      }
+      set iterm [patch_iterm [lindex $args 0]]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco_patch_edits: line $patch_number: [lindex $args 0] has no routed net"
+      }
+      odb::dbWire_destroy [$net getWire]
     }
     remove {
       if {[llength $args] != 1} {
