@@ -14,7 +14,7 @@ burgos_lfe,max_delays_ns,30.85
 burgos_lfe,multicycles,3
 burgos_lfe,period_ns,1
 burgos_lfe,power_mw,115.474
-burgos_lfe,setup_slack_ns,0.004029
+burgos_lfe,setup_slack_ns,0.00403
 burgos_lfe,synth_cells,44522
 burgos_lfe,timed_endpoints,112172
 burgos_lfe,wire_length_um,1.55178e+06

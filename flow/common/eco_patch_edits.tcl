@@ -17,6 +17,13 @@
 #   reroute PIN               the net on PIN loses its wires, so that the
 #                             routing ECO routes it again (a marker of the
 #                             sign-off deck that the router does not see)
+#   swap INST CELL            INST becomes a CELL of the same outline and
+#                             pins (a threshold swap), in place and wired
+#   keepout LAYER X0 Y0 X1 Y1  a routing obstruction on LAYER, where the
+#                             router must place no shape (a cut that breaks
+#                             a rule of the sign-off deck that the router
+#                             does not have); it stays in the database and
+#                             is not written to the GDS
 #
 # Pins are named INST/PIN as sign-off names them (plain brackets). Every
 # edit is checked as it is made, and an edit that does not apply stops the
@@ -222,6 +229,51 @@ foreach line $patch_lines {
         error "eco_patch_edits: line $patch_number: [lindex $args 0] has no routed net"
       }
       odb::dbWire_destroy [$net getWire]
+    }
+    swap {
+      if {[llength $args] != 2} {
+        error "eco_patch_edits: line $patch_number: swap INST CELL"
+      }
+      lassign $args name cell
+      set inst [patch_inst $name]
+      set old [$inst getMaster]
+      set master [[ord::get_db] findMaster $cell]
+      if {$master eq "NULL"} {
+        error "eco_patch_edits: line $patch_number: no cell $cell in the libraries"
+      }
+      if {[$old getName] eq $cell} {
+        error "eco_patch_edits: line $patch_number: $name is already a $cell"
+      }
+      set old_pins [lsort [lmap mterm [$old getMTerms] {$mterm getName}]]
+      set new_pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+      if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight] || $old_pins ne $new_pins} {
+        error "eco_patch_edits: line $patch_number: $cell does not fit in place of [$old getName]"
+      }
+      if {![$inst swapMaster $master]} {
+        error "eco_patch_edits: line $patch_number: $name did not take $cell"
+      }
+    }
+    keepout {
+      if {[llength $args] != 5} {
+        error "eco_patch_edits: line $patch_number: keepout LAYER X0 Y0 X1 Y1"
+      }
+      set coords [lassign $args name]
+      set layer [[ord::get_db_tech] findLayer $name]
+      if {$layer eq "NULL"} {
+        error "eco_patch_edits: line $patch_number: no layer $name"
+      }
+      set box {}
+      foreach value $coords {
+        if {![string is double -strict $value]} {
+          error "eco_patch_edits: line $patch_number: '$value' is not in um"
+        }
+        lappend box [expr {round($value * $patch_dbu)}]
+      }
+      lassign $box x0 y0 x1 y1
+      if {$x1 <= $x0 || $y1 <= $y0} {
+        error "eco_patch_edits: line $patch_number: the keep-out is empty"
+      }
+      odb::dbObstruction_create $patch_block $layer $x0 $y0 $x1 $y1
     }
     remove {
       if {[llength $args] != 1} {
