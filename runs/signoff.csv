@@ -9,15 +9,15 @@ burgos_lfe,core_area_um2,176742
 burgos_lfe,die_area_um2,177871
 burgos_lfe,excepted_endpoints,19848
 burgos_lfe,exceptions,28
-burgos_lfe,hold_slack_ns,0.002061
+burgos_lfe,hold_slack_ns,0.001124
 burgos_lfe,max_delays_ns,30.85
 burgos_lfe,multicycles,3
 burgos_lfe,period_ns,1
-burgos_lfe,power_mw,115.474
-burgos_lfe,setup_slack_ns,0.00403
+burgos_lfe,power_mw,115.478
+burgos_lfe,setup_slack_ns,0.005097
 burgos_lfe,synth_cells,44522
 burgos_lfe,timed_endpoints,112172
-burgos_lfe,wire_length_um,1.55178e+06
+burgos_lfe,wire_length_um,1.5518e+06
 lfe_bank,bench_cycles,3968
 lfe_bank,bench_lookups_per_cycle,2
 lfe_bank,bench_tap_bist_cycles,9494

@@ -13,42 +13,49 @@ IEEE 1149.1 TAP and full scan.
 
 ![The routed bank lfe_bank, run bank_route_3](runs/lfe_bank_route_3.png)
 
-![The routed top burgos_lfe after its ECOs, run top_eco_patch_2](runs/top_eco_patch_2.png)
+![The routed top burgos_lfe after its ECOs, run top_eco_patch_4](runs/top_eco_patch_4.png)
 
 Current state (commit of this README; runs in `runs/runs.csv`, records in
-runs/bank_route_6.rst and runs/top_eco_patch_2.rst): three RTL faults were
-mended after freeze, each with a bench run that failed before the mend:
-unaligned local APB addresses, the bounded wait after a block, and the
-TAP's capture of BIST results during a new run (test_top_s4: bench 17 of
-17, coverage 96.97% and 93.24%, mutants 30 of 30 and 18 of 20). The bank's
-`scan_in` minimum input delay is 0, and `scan_en` is timed in shift mode at
-both levels.
+runs/bank_route_6.rst, runs/top_eco_patch_2.rst and
+runs/top_eco_patch_4.rst): three RTL faults were mended after freeze, each
+with a bench run that failed before the mend: unaligned local APB
+addresses, the bounded wait after a block, and the TAP's capture of BIST
+results during a new run (test_top_s4: bench 17 of 17, coverage 96.97% and
+93.24%, mutants 30 of 30 and 18 of 20). The bank's `scan_in` minimum input
+delay is 0, and `scan_en` is timed in shift mode at both levels.
 
-Both levels were rebuilt on these changes:
+Both levels were rebuilt on these changes, and each passes sign-off:
 
 - Bank: SIGNOFF PASS (bank_signoff_12 on bank_route_6): setup +9.8 ps,
   hold +8.3 ps.
-- Top: not signed off. The whole run on top_eco_patch_2 (top_signoff_12,
-  at 35c5cf8) passes 28 checks, among them slack in every mode and corner
-  (setup +4.0 ps at SS, hold +2.1 ps at FF), electrical, clocks, lvs, ir
-  and crossings. It fails drc on one marker: V1.S.2, the corner-to-corner
-  spacing of two V1, at (236.30, 119.71) um, on the V1 of a clock net of
-  the directory's gates. At this commit the patch routes that net again
-  (its part 6); the stage has not yet been run with that part, so no
-  figure of this README comes from it.
+- Top: SIGNOFF PASS (top_signoff_14 on top_eco_patch_4, at 63ccd17), 29
+  checks, setup +5.1 ps at SS and hold +1.1 ps at FF in every mode, drc
+  clean in the deck's sample of 370 windows.
+
+The project's own checks on the final netlists (top_checks_10) pass
+four-state, BIST, scan shift and flat timing over both levels (setup
++4.6 ps at SS, hold +3.0 ps at FF, in every mode). The targets script
+still fails on scan wiring (3.09% in the bank, 3.12% with the top) and on
+clock skew (135.6 ps in the bank at SS, 277.4 ps flat at SS), so the
+design as a whole is not signed off.
 
 The top needed a patch ECO stage after its threshold ECO (`make
 top-eco-patch`). On top_eco_route_5 sign-off had failed on four
 clock-gate enables (-80.4 ps at SS) and on 50 hold and removal pins
-within 3 ps (-21.2 ps at SS in shift; top_signoff_10).
+within 3 ps (-21.2 ps at SS in shift; top_signoff_10). After the patch
+(top_eco_patch_2) two faults were left, and the patch's parts 6 and 7
+mend them (runs/top_eco_patch_4.rst):
 
-The project's own checks on the final netlists (top_checks_9):
-FOUR-STATE PASS, BIST PASS and SCAN PASS. Flat timing over both levels
-passes hold in every run and misses setup at SS by 5.6 ps (TNS -7.3 ps,
-3 endpoints, on the top's key and write-data links into bank 7), where the
-top's sign-off on the bank's views reads +9.0 ps. Scan wiring (3.09% in
-the bank, 3.12% with the top) and the bank's clock skew (135.6 ps at SS)
-are still missed.
+- One V1.S.2 marker of the deck at a directory clock gate: the router's V1
+  on the ICGx8DC's CLK stub stood 18.4 nm from the cell's own pin cut. A V1
+  keep-out on the stub moved the access. A scan of every pin cut against
+  every routed V1 found one more such pair on the same net, outside the
+  deck's sample, and none after the fix.
+- Flat setup at SS missed by 5.6 ps on links into and out of the banks.
+  The bank's views leave out the on-chip variation inside the bank, since
+  `write_timing_model` writes the checks without the SDC's derates
+  (18.7 ps at `lkp_key0[31]`). 36 repeaters on the 12 tightest links
+  became SLVT.
 
 The route before, top_route_8, stalled in the detailed router above bank
 5's pin edge. The cause was the spine's worst cut: at x = 275 um 2,487
@@ -67,6 +74,9 @@ TNS -0.56 ns (from -5.46 ns) in the flow's mode and 878 hold buffers
 (1,719) (top_grt_14), and the detailed router ends with no violation after
 its ninth iteration in 48 minutes (top_route_9, runs/top_route_9.rst). The
 figures come from the commits that `runs/runs.csv` gives for each run:
+63ccd17 for top_eco_patch_4, top_signoff_14, top_checks_10 and
+top_v1_probe_2, a5e17fe for top_eco_patch_3, top_signoff_13,
+top_v1_probe_1, flat_probe_swaps_1 and bank_view_ocv_probe_1,
 35c5cf8 for top_eco_patch_2, top_signoff_12 and top_checks_9, 7e821f7
 for top_eco_patch_1 and top_signoff_11, 995ff07 for top_signoff_10,
 448f983 for bank_route_6 and bank_signoff_12, 159474a for top_grt_16,
@@ -78,8 +88,7 @@ top_eco_route_2 and top_checks_7, the same files with two stale pending
 rows removed for top_signoff_8, d54504d for
 top_signoff_5 and top_checks_5, 798941a for bank_signoff_10 and
 top_signoff_5b, 373e15c for top_grt_13 and 20ca77d for
-top_route_8; CI passed on a clean clone of 35c5cf8 (3 passed, 0 failed,
-about 12 minutes).
+top_route_8.
 
 ## Targets and results
 
@@ -91,22 +100,22 @@ free_race_mutants the same run with the bench that adds `free_race`.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +9.8 ps (SS), hold +8.3 ps (FF), extracted | bank_route_6, bank_signoff_12 |
-| clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted, every mode, on the bank's slew-indexed views: setup +4.0 ps at SS, hold +2.1 ps at FF (passes); flat over both levels hold +3.0 ps at FF (passes) and setup -5.6 ps at SS on 3 endpoints into and out of the banks (fails) | top_signoff_12, top_checks_9 |
+| clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted, every mode, on the bank's slew-indexed views: setup +5.1 ps at SS, hold +1.1 ps at FF; flat over both levels setup +4.6 ps at SS, hold +3.0 ps at FF | top_signoff_14, top_checks_10 |
 | throughput | 2 lookups a cycle | 2.000 | bench `workload` |
 | latency | at most 14, equal from every bank | 12 from every bank | bench `workload` |
-| cells | about 177,000 | 189,001 routed (top 60,873 and 8 banks of 16,016, taps and fill apart); synthesis 44,522 top | top_checks_9, top_signoff_12 |
+| cells | about 177,000 | 189,001 routed (top 60,873 and 8 banks of 16,016, taps and fill apart); synthesis 44,522 top | top_checks_10, top_signoff_14 |
 | SRAMs | 32 | 32 (4 a bank, 8 banks) | |
 | bank utilization | 54% | 54.2% routed | bank_route_5 |
 | outline | near 2.5:1 | 654.4 x 271.8 um, 2.41 | top_place_10 |
 | channels | at most 12 um | widest 11.7 um (west edge) | top_cts_1 |
-| chains | at most 320 flops, within 5% | 106 chains of 278 to 291 flops (4.5%), every bank chain on a top chain | top_checks_9 |
-| scan wiring | at most 3% of wire | bank 3.09% routed (fails); top with banks 3.12% routed (fails) | targets_bank_6, top_checks_9 |
-| SLVT | at most 25% of cells | 3.7% of all 189,001 cells (6,928, all in the top; 11.4% of the top's own; bank 0%) | top_checks_9 |
-| clock skew | at most 100 ps | bank 135.6 ps at SS with its SRAM pins (fails); flat 277.4 ps at SS and 175.1 ps at FF (fails) | targets_bank_6, top_checks_9 |
-| static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top 1.17% (sign-off ir check) | bank_signoff_9, top_signoff_12 |
-| routing | DRC-clean GDS | bank clean; top 0 router violations after the route and the patch ECO's route, and 1 DRC marker (V1.S.2) in the deck's 370 of 1,848 windows (fails) | bank_route_6, top_route_11, top_eco_patch_2, top_signoff_12 |
-| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles from the TAP, 2,800 from APB, on the final netlists of top_eco_patch_2 and bank_route_6; stuck SRAMs found (BIST PASS) | top_checks_9 |
-| scan shift | every chain | 106 chains shift through on the final netlists (SCAN PASS) | top_checks_9 |
+| chains | at most 320 flops, within 5% | 106 chains of 278 to 291 flops (4.5%), every bank chain on a top chain | top_checks_10 |
+| scan wiring | at most 3% of wire | bank 3.09% routed (fails); top with banks 3.12% routed (fails) | targets_bank_6, top_checks_10 |
+| SLVT | at most 25% of cells | 3.7% of all 189,001 cells (6,964, all in the top; 11.4% of the top's own; bank 0%) | top_checks_10 |
+| clock skew | at most 100 ps | bank 135.6 ps at SS with its SRAM pins (fails); flat 277.4 ps at SS and 175.2 ps at FF (fails) | targets_bank_6, top_checks_10 |
+| static IR | 3% at 1.25 x load (bank 0.4%, top 2.0%) | bank 0.12%; top 1.17% (sign-off ir check) | bank_signoff_9, top_signoff_14 |
+| routing | DRC-clean GDS | bank clean; top 0 router violations after the route and the patch ECO's route, 0 DRC markers in the deck's 370 of 1,848 windows, and no V1 pair of the one failing pattern anywhere in the die | bank_route_6, top_route_11, top_eco_patch_4, top_signoff_14, top_v1_probe_2 |
+| memory BIST from the TAP | under 20,000 cycles | 9,500 `clk` cycles from the TAP, 2,800 from APB, on the final netlists of top_eco_patch_4 and bank_route_6; stuck SRAMs found (BIST PASS) | top_checks_10 |
+| scan shift | every chain | 106 chains shift through on the final netlists (SCAN PASS) | top_checks_10 |
 | mutants | 85% and 70% | top 30 of 30, 18 of 20; bank 30 of 30, 20 of 20 | test_top_s4, test_bank_s2 |
 | coverage | 90% lines and branches | top 96.97% and 93.24%; bank 100% and 100% | test_top_s4, test_bank_s2 |
 
@@ -309,40 +318,37 @@ Closed:
   SS and hold +3.0 ps at FF (top_eco_route_3, top_eco_route_4). SCAN PASS
   and BIST PASS on its final netlists (top_checks_8).
 
-- The mended RTL laid out at both levels and the bank signed off. The bank was
-  rebuilt on the restored scan constraints (bank_route_6,
-  bank_signoff_12). The top was rebuilt from synthesis
-  (top_grt_16, top_route_11, top_eco_route_5) and then went through the
-  patch ECO stage (`make top-eco-patch`, runs/top_eco_patch_2.rst). That
-  stage moves the ingress gates' enable logic beside the gates, puts
-  repeaters on the long enable wires, and gives each hold pin within
-  3 ps a delay cell of its own. Its edits are legalised with every other
-  cell locked, and the changed nets are routed again (121 nets, clean).
-  Sign-off then passes slack in every mode and corner (top_signoff_12:
-  setup +4.0 ps at SS, hold +2.1 ps at FF), and 27 other checks. SCAN
-  PASS, BIST PASS and FOUR-STATE PASS on its final netlists
-  (top_checks_9).
+- The mended RTL laid out at both levels, and both levels signed off.
+  The bank was rebuilt on the restored scan constraints (bank_route_6,
+  bank_signoff_12). The top was rebuilt from synthesis (top_grt_16,
+  top_route_11, top_eco_route_5) and then went through the patch ECO
+  stage (`make top-eco-patch`, runs/top_eco_patch_2.rst and
+  runs/top_eco_patch_4.rst). That stage moves the ingress gates' enable
+  logic beside the gates, puts repeaters on the long enable wires, gives
+  each hold pin within 3 ps a delay cell of its own, keeps the router's
+  V1 off two clock-gate pin stubs and turns 36 repeaters on the bank links
+  SLVT. Its edits are legalised with every other cell locked, and the
+  changed nets are routed again (clean). Sign-off then passes whole
+  (top_signoff_14: SIGNOFF PASS, 29 checks, setup +5.1 ps at SS, hold
+  +1.1 ps at FF). FOUR-STATE, BIST, SCAN and flat timing pass on its final
+  netlists (top_checks_10).
+- The cause of the flat setup miss of top_checks_9: the bank's views
+  carry no on-chip variation inside the bank (bank_view_ocv_probe_1).
+  Flat timing is the check that sees it, and it passes.
 
-Open (each in `signoff/pending` with its figure):
+Open (the targets' misses stand in `signoff/pending` with their figures):
 
-- The top's sign-off: top_signoff_12 on top_eco_patch_2 fails drc on one
-  V1.S.2 marker at (236.30, 119.71) um, and passes every other check. The
-  router's report was clean. The patch's part 6 routes the net of that V1
-  again, and has not been run yet.
-- Flat timing over both levels on top_eco_patch_2 and bank_route_6
-  (top_checks_9). Hold passes in every run (+3.0 ps at FF). Setup misses
-  at SS by 5.6 ps in func, capture and bist, on 3 endpoints with TNS
-  -7.3 ps:
-  - `u_spine_req` `key_q[31]` into bank 7's `u_issue.input_key[31]`, where
-    the top's sign-off on the bank's views reads +9.0 ps at `lkp_key0[31]`;
-  - `wr_data[381]` into bank 7's write buffer;
-  - bank 0's `res_lane1[15]` into `res_lane[41]`.
-
-  The bank's hold buffers stand on these input paths. The cause of the
-  14.6 ps between the view and flat timing is not yet shown. Flat clock
-  skew is 277.4 ps at SS and 175.1 ps at FF.
+- The bank's timing views leave out the SDC's derates in their setup and
+  hold checks (`write_timing_model`), so the top's sign-off on the views
+  reads the bank's input checks better than they are, by 18.7 ps of setup
+  at `lkp_key0[31]` at SS. Flat timing passes with +4.6 ps of setup and
+  +3.0 ps of hold, but a later change of the top must be judged on flat
+  timing, not on the views alone.
+- drc judges the deck's sample of 370 of the top's 1,848 windows. The one
+  pattern that failed there was searched for over the whole die
+  (top_v1_probe_2); other rules were not.
 - The patch ECO (`flow/burgos_lfe/eco_patch.txt`) names cells of the
-  database that `make top-eco-vt` writes at 159474a to 35c5cf8. A change
+  database that `make top-eco-vt` writes at 159474a to 63ccd17. A change
   upstream of it gives other names, and the patch then stops at its first
   edit and has to be written again from that build's sign-off reports.
 - The sign-off ECO's sessions time SS, TT and FF in func and FF in shift.
@@ -356,9 +362,16 @@ Open (each in `signoff/pending` with its figure):
   (top_cut_probe_2).
 - Scan wiring over 3%: the bank alone at 3.09% (targets_bank_6), mostly
   the links from the north-edge scan pins across the north banks; 3.12%
-  for the top with its banks (top_checks_9).
+  for the top with its banks (top_checks_10).
 - The bank's clock skew of 135.6 ps at SS against 100 ps, between its
-  SRAM clock pins at 139.7 ps and flops up to 275.2 ps (targets_bank_6).
+  SRAM clock pins at 139.7 ps and flops up to 275.2 ps (targets_bank_6),
+  and flat skew over both levels of 277.4 ps at SS and 175.2 ps at FF
+  (top_checks_10).
+- `make signoff` has not been run whole from an empty build folder at
+  this commit. The figures come from its stages run one by one on one
+  build folder: the bank's at 448f983, the top's through `make
+  top-eco-vt` at 159474a, and the patch stage's body with its input hash
+  at 63ccd17.
 
 ## Building and testing
 
