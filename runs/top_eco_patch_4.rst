@@ -137,3 +137,12 @@ Own checks on its final netlists with bank_route_6 (top_checks_10)
 - Targets fail as before on scan wiring (bank 3.09%, top with banks
   3.12%), the bank's skew at SS (135.6 ps) and flat skew (277.4 ps at SS,
   175.2 ps at FF). SLVT is 3.7% of 189,001 cells.
+
+top_eco_patch_5 (fa97f08)
+-------------------------
+
+The patch's comments were cut to cause and edit, which changes the
+stage's input hash, so the stage ran again from the same database at the
+same 12 routing threads. Its final database, DEF, netlist and SPEF are
+byte for byte equal to top_eco_patch_4's, so the sign-off and the checks
+above stand for it.

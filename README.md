@@ -26,8 +26,8 @@ delay is 0, and `scan_en` is timed in shift mode at both levels.
 
 Both levels were rebuilt on these changes, and each passes sign-off:
 
-- Bank: SIGNOFF PASS (bank_signoff_12 on bank_route_6): setup +9.8 ps,
-  hold +8.3 ps.
+- Bank: SIGNOFF PASS (bank_signoff_13 on bank_route_6, run again at
+  cfd17b6): setup +9.8 ps, hold +8.3 ps.
 - Top: SIGNOFF PASS (top_signoff_14 on top_eco_patch_4, at 63ccd17), 29
   checks, setup +5.1 ps at SS and hold +1.1 ps at FF in every mode, drc
   clean in the deck's sample of 370 windows.
@@ -39,43 +39,23 @@ still fails on scan wiring (3.09% in the bank, 3.12% with the top) and on
 clock skew (135.6 ps in the bank at SS, 277.4 ps flat at SS), so the
 design as a whole is not signed off.
 
-The top needed a patch ECO stage after its threshold ECO (`make
-top-eco-patch`). On top_eco_route_5 sign-off had failed on four
-clock-gate enables (-80.4 ps at SS) and on 50 hold and removal pins
-within 3 ps (-21.2 ps at SS in shift; top_signoff_10). After the patch
-(top_eco_patch_2) two faults were left, and the patch's parts 6 and 7
-mend them (runs/top_eco_patch_4.rst):
+After its route the top runs two ECO stages. `make top-eco-vt` makes
+threshold swaps and the sign-off and routing ECOs. `make top-eco-patch`
+applies `flow/burgos_lfe/eco_patch.txt`, a list of edits for the one
+database that the stage before writes. It puts the ingress clock-gate
+enables beside their gates, delay cells on 50 hold pins, V1 keep-outs at
+two clock-gate pins where the router's cut broke the deck's corner rule,
+and 36 SLVT repeaters on the links into and out of the banks. The bank's
+timing views carry no on-chip variation inside the bank, so flat timing is
+the check on those links (runs/top_eco_patch_4.rst). The result lanes are
+ORed column by column (5185d77, a change after RTL freeze), which keeps
+the spine's worst cut at 2,220 nets (top_cut_probe_2).
 
-- One V1.S.2 marker of the deck at a directory clock gate: the router's V1
-  on the ICGx8DC's CLK stub stood 18.4 nm from the cell's own pin cut. A V1
-  keep-out on the stub moved the access. A scan of every pin cut against
-  every routed V1 found one more such pair on the same net, outside the
-  deck's sample, and none after the fix.
-- Flat setup at SS missed by 5.6 ps on links into and out of the banks.
-  The bank's views leave out the on-chip variation inside the bank, since
-  `write_timing_model` writes the checks without the SDC's derates
-  (18.7 ps at `lkp_key0[31]`). 36 repeaters on the 12 tightest links
-  became SLVT.
-
-The route before, top_route_8, stalled in the detailed router above bank
-5's pin edge. The cause was the spine's worst cut: at x = 275 um 2,487
-signal nets crossed it on its global route, about twice the plan's 1,280,
-and 212 of them were result lanes for the plan's 54, since the result OR ran
-in bank order, along the north row and back along the south row
-(top_cut_probe_1, runs/top_grt_13.rst). Halving M2 in front of the bank
-pins took the global route's overflow from 9 to 2,284 and was taken out
-again (top_grt_13). The result lanes are now ORed column by column
-(5185d77, a change after RTL freeze with that report as its reason; the
-logic is proven unchanged by `make check-equiv`, and the bench, coverage
-and mutants are as before, test_top_s3). Rebuilt from synthesis with it,
-the top's cut at x = 275 um carries 2,220 nets, the global route has no
-overflow after its first round, with setup -47.7 ps (from -72.8 ps) and
-TNS -0.56 ns (from -5.46 ns) in the flow's mode and 878 hold buffers
-(1,719) (top_grt_14), and the detailed router ends with no violation after
-its ninth iteration in 48 minutes (top_route_9, runs/top_route_9.rst). The
-figures come from the commits that `runs/runs.csv` gives for each run:
-63ccd17 for top_eco_patch_4, top_signoff_14, top_checks_10 and
-top_v1_probe_2, a5e17fe for top_eco_patch_3, top_signoff_13,
+The figures come from the commits that `runs/runs.csv` gives for each
+run:
+fa97f08 for top_eco_patch_5, cfd17b6 for bank_signoff_13, 63ccd17 for
+top_eco_patch_4,
+top_signoff_14, top_checks_10 and top_v1_probe_2, a5e17fe for top_eco_patch_3, top_signoff_13,
 top_v1_probe_1, flat_probe_swaps_1 and bank_view_ocv_probe_1,
 35c5cf8 for top_eco_patch_2, top_signoff_12 and top_checks_9, 7e821f7
 for top_eco_patch_1 and top_signoff_11, 995ff07 for top_signoff_10,
@@ -88,7 +68,8 @@ top_eco_route_2 and top_checks_7, the same files with two stale pending
 rows removed for top_signoff_8, d54504d for
 top_signoff_5 and top_checks_5, 798941a for bank_signoff_10 and
 top_signoff_5b, 373e15c for top_grt_13 and 20ca77d for
-top_route_8.
+top_route_8. CI passed on a clean clone of cfd17b6 (3 passed, 0 failed,
+about 12 minutes).
 
 ## Targets and results
 
@@ -99,7 +80,7 @@ free_race_mutants the same run with the bench that adds `free_race`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +9.8 ps (SS), hold +8.3 ps (FF), extracted | bank_route_6, bank_signoff_12 |
+| clock, bank | 1.0 GHz at SS, 5% OCV, every mode | setup +9.8 ps (SS), hold +8.3 ps (FF), extracted | bank_route_6, bank_signoff_13 |
 | clock, top | 1.0 GHz at SS, 5% OCV, every mode | extracted, every mode, on the bank's slew-indexed views: setup +5.1 ps at SS, hold +1.1 ps at FF; flat over both levels setup +4.6 ps at SS, hold +3.0 ps at FF | top_signoff_14, top_checks_10 |
 | throughput | 2 lookups a cycle | 2.000 | bench `workload` |
 | latency | at most 14, equal from every bank | 12 from every bank | bench `workload` |
@@ -371,7 +352,8 @@ Open (the targets' misses stand in `signoff/pending` with their figures):
   this commit. The figures come from its stages run one by one on one
   build folder: the bank's at 448f983, the top's through `make
   top-eco-vt` at 159474a, and the patch stage's body with its input hash
-  at 63ccd17.
+  at 63ccd17 and again at fa97f08, where it wrote a database byte for
+  byte equal to the first (top_eco_patch_5).
 
 ## Building and testing
 
